@@ -36,10 +36,12 @@ SCAN_KEY := $(call digest,$(wildcard flow/scan.tcl) flow/settings.tcl,$(PLACE_KE
 CTS_KEY := $(call digest,flow/cts.tcl flow/settings.tcl constraints/func.sdc,$(CTS_FROM) $($(CTS_FROM)_KEY))
 CTS_REPORT_KEY := $(call digest,flow/report_timing.tcl flow/settings.tcl constraints/func.sdc,$(CTS_KEY))
 GLOBAL_ROUTE_KEY := $(call digest,flow/global_route.tcl flow/settings.tcl constraints/func.sdc,$(CTS_KEY))
+GLOBAL_ROUTE_REPORT_KEY := $(call digest,flow/report_timing.tcl flow/settings.tcl constraints/func.sdc,$(GLOBAL_ROUTE_KEY))
 ROUTE_KEY := $(call digest,flow/route.tcl flow/settings.tcl,$(GLOBAL_ROUTE_KEY))
 FINAL_KEY := $(call digest,flow/finish.tcl flow/settings.tcl,$(ROUTE_KEY))
-FINAL_REPORT_KEY := $(call digest,flow/report_timing.tcl flow/image.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc,$(FINAL_KEY))
-GDS_KEY := $(call digest,flow/gds.py,$(FINAL_KEY))
+ECO_KEY := $(call digest,flow/eco.tcl flow/settings.tcl constraints/func.sdc,$(FINAL_KEY))
+FINAL_REPORT_KEY := $(call digest,flow/report_timing.tcl flow/image.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc,$(ECO_KEY))
+GDS_KEY := $(call digest,flow/gds.py,$(ECO_KEY))
 
 SYNTH_STAMP := $(STAMP_DIR)/1_synth.$(SYNTH_KEY)
 FLOORPLAN_STAMP := $(STAMP_DIR)/2_floorplan.$(FLOORPLAN_KEY)
@@ -51,8 +53,10 @@ SCAN_STAMP := $(STAMP_DIR)/3_scan.$(SCAN_KEY)
 CTS_STAMP := $(STAMP_DIR)/4_cts.$(CTS_KEY)
 CTS_REPORT_STAMP := $(STAMP_DIR)/4_reports.$(CTS_REPORT_KEY)
 GLOBAL_ROUTE_STAMP := $(STAMP_DIR)/5_global_route.$(GLOBAL_ROUTE_KEY)
+GLOBAL_ROUTE_REPORT_STAMP := $(STAMP_DIR)/5_reports.$(GLOBAL_ROUTE_REPORT_KEY)
 ROUTE_STAMP := $(STAMP_DIR)/5_route.$(ROUTE_KEY)
 FINAL_STAMP := $(STAMP_DIR)/6_final.$(FINAL_KEY)
+ECO_STAMP := $(STAMP_DIR)/6_eco.$(ECO_KEY)
 FINAL_REPORT_STAMP := $(STAMP_DIR)/6_reports.$(FINAL_REPORT_KEY)
 GDS_STAMP := $(STAMP_DIR)/6_gds.$(GDS_KEY)
 
@@ -68,8 +72,10 @@ $(call forget,3_scan,$(OUT_DIR)/3_scan.odb)
 $(call forget,4_cts,$(OUT_DIR)/4_cts.odb)
 $(call forget,4_reports,$(OUT_DIR)/reports/4_cts_func_SS.summary.txt)
 $(call forget,5_global_route,$(OUT_DIR)/5_global_route.odb)
+$(call forget,5_reports,$(OUT_DIR)/reports/5_global_route_func_SS.summary.txt)
 $(call forget,5_route,$(OUT_DIR)/5_route.odb)
-$(call forget,6_final,$(OUT_DIR)/final.spef)
+$(call forget,6_final,$(OUT_DIR)/6_fill.spef)
+$(call forget,6_eco,$(OUT_DIR)/final.spef)
 $(call forget,6_reports,$(OUT_DIR)/reports/final_func_SS.summary.txt)
 $(call forget,6_gds,$(OUT_DIR)/final.gds)
 
@@ -88,7 +94,7 @@ define run_stage
 	echo "flow: $(1) done in $$seconds s"
 endef
 
-.PHONY: synth floorplan global-place place reports scan cts global-route route gds ci-flow check-floorplan check-floorplan-fault clean-flow ci cases function early checks
+.PHONY: synth floorplan global-place place reports scan cts global-route route finish eco gds signoff checks-final ci-flow check-floorplan check-floorplan-fault check-floorplan-slvt-fault clean-flow ci cases function early checks
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
@@ -97,8 +103,10 @@ place: $(PLACE_STAMP) $(REPORT_STAMP)
 reports: $(REPORT_STAMP)
 scan: $(SCAN_STAMP)
 cts: $(CTS_STAMP) $(CTS_REPORT_STAMP)
-global-route: $(GLOBAL_ROUTE_STAMP)
-route: $(FINAL_STAMP) $(FINAL_REPORT_STAMP)
+global-route: $(GLOBAL_ROUTE_STAMP) $(GLOBAL_ROUTE_REPORT_STAMP)
+route: $(CTS_REPORT_STAMP) $(GLOBAL_ROUTE_REPORT_STAMP) $(ECO_STAMP) $(FINAL_REPORT_STAMP)
+finish: $(FINAL_STAMP)
+eco: $(ECO_STAMP)
 gds: $(GDS_STAMP)
 
 # Synthesis
@@ -152,16 +160,29 @@ $(GLOBAL_ROUTE_STAMP): | $(CTS_STAMP)
 	$(call run_stage,5_global_route,$(STAGE_ENV) $(OPENROAD) flow/global_route.tcl)
 	@grep '^global_route: ' $(LOG_DIR)/5_global_route.log
 
+# Timing on the global routes' parasitics, one corner a session
+$(GLOBAL_ROUTE_REPORT_STAMP): | $(GLOBAL_ROUTE_STAMP)
+	$(call run_stage,5_reports,for corner in SS FF; do \
+	  $(STAGE_ENV) DATABASE=$(OUT_DIR)/5_global_route.odb MODE=func CORNER=$$corner CLOCK_TREE=1 PARASITICS=global_routing \
+	    $(OPENROAD) flow/report_timing.tcl || exit 1; \
+	done)
+	@cat $(OUT_DIR)/reports/5_global_route_func_SS.summary.txt $(OUT_DIR)/reports/5_global_route_func_FF.summary.txt
+
 # Detailed routing
 $(ROUTE_STAMP): | $(GLOBAL_ROUTE_STAMP)
 	$(call run_stage,5_route,$(STAGE_ENV) $(OPENROAD) flow/route.tcl)
 
-# Fill, final database and DEF, extraction
+# Fill and extraction
 $(FINAL_STAMP): | $(ROUTE_STAMP)
 	$(call run_stage,6_final,$(STAGE_ENV) $(OPENROAD) flow/finish.tcl)
 
+# Hold and slew ECO on the extracted routes, then the final database, DEF, netlist and parasitics
+$(ECO_STAMP): | $(FINAL_STAMP)
+	$(call run_stage,6_eco,$(STAGE_ENV) $(OPENROAD) flow/eco.tcl)
+	@grep '^eco: ' $(LOG_DIR)/6_eco.log
+
 # Timing on the extracted parasitics in both modes, one corner a session, and the layout picture
-$(FINAL_REPORT_STAMP): | $(FINAL_STAMP)
+$(FINAL_REPORT_STAMP): | $(ECO_STAMP)
 	$(call run_stage,6_reports,{ for run in func:SS func:FF func:TT shift:SS shift:FF; do \
 	  $(STAGE_ENV) DATABASE=$(OUT_DIR)/final.odb MODE=$${run%:*} CORNER=$${run#*:} CLOCK_TREE=1 PARASITICS=$(OUT_DIR)/final.spef \
 	    $(OPENROAD) flow/report_timing.tcl || exit 1; \
@@ -169,7 +190,7 @@ $(FINAL_REPORT_STAMP): | $(FINAL_STAMP)
 	@cat $(OUT_DIR)/reports/final_func_SS.summary.txt $(OUT_DIR)/reports/final_func_FF.summary.txt
 
 # GDS from KLayout with the platform's layer map, the cells kept as instances
-$(GDS_STAMP): | $(FINAL_STAMP)
+$(GDS_STAMP): | $(ECO_STAMP)
 	$(call run_stage,6_gds,$(STAGE_ENV) FLOW_HOME=$(FLOW_HOME) klayout -b -r flow/gds.py)
 	@grep '^gds: ' $(LOG_DIR)/6_gds.log
 
@@ -209,6 +230,22 @@ check-floorplan-fault: $(PLACE_STAMP)
 	  echo "check-floorplan-fault: FAIL, the check failed without naming the turned bank"; exit 1; \
 	fi
 
+# The same check on a copy with 30% of the standard cells swapped to SLVT: it must fail on the share
+check-floorplan-slvt-fault: $(PLACE_STAMP)
+	@mkdir -p $(OUT_DIR)/fault
+	$(STAGE_ENV) DATABASE=$(OUT_DIR)/3_place.odb FAULT_DATABASE=$(OUT_DIR)/fault/3_place_slvt.odb $(OPENROAD) scripts/slvt_fault.tcl
+	@if $(STAGE_ENV) DATABASE=$(OUT_DIR)/fault/3_place_slvt.odb $(OPENROAD) scripts/check_floorplan.tcl \
+	    > $(OUT_DIR)/fault/check_floorplan_slvt.log 2>&1; then \
+	  cat $(OUT_DIR)/fault/check_floorplan_slvt.log; \
+	  echo "check-floorplan-slvt-fault: FAIL, the check passed an SLVT share over its limit"; exit 1; \
+	fi
+	@grep '^check_floorplan: ' $(OUT_DIR)/fault/check_floorplan_slvt.log | grep -v ', farthest pin'
+	@if grep -q 'SLVT share .* is over' $(OUT_DIR)/fault/check_floorplan_slvt.log; then \
+	  echo "check-floorplan-slvt-fault: PASS, the check failed on the SLVT share"; \
+	else \
+	  echo "check-floorplan-slvt-fault: FAIL, the check failed without naming the SLVT share"; exit 1; \
+	fi
+
 # Test cases: regenerate them and require the committed files to match
 cases:
 	python3 model/make_cases.py
@@ -235,6 +272,34 @@ checks: $(SYNTH_STAMP)
 	python3 scripts/lookup_latency.py $(OUT_DIR)/1_synth.v
 	@$(call expect_fail,python3 scripts/lookup_latency.py --fault $(OUT_DIR)/1_synth.v,build/checks/latency_fault.log)
 
+# The project's own checks on the final netlist and routed database, each with its scripted fault
+FINAL_CHECKS := build/checks_final
+checks-final: $(ECO_STAMP)
+	@mkdir -p $(FINAL_CHECKS)
+	python3 scripts/lookup_latency.py --work $(FINAL_CHECKS)/latency $(OUT_DIR)/final.v
+	@$(call expect_fail,python3 scripts/lookup_latency.py --fault --work $(FINAL_CHECKS)/latency $(OUT_DIR)/final.v,$(FINAL_CHECKS)/latency_fault.log)
+	$(STAGE_ENV) DATABASE=$(OUT_DIR)/final.odb $(OPENROAD) scripts/check_floorplan.tcl
+	python3 scripts/xcheck.py --netlist $(OUT_DIR)/final.v --work $(FINAL_CHECKS)/xcheck
+	@$(call expect_fail,python3 scripts/xcheck.py --netlist $(OUT_DIR)/final.v --fault --work $(FINAL_CHECKS)/xcheck_fault,$(FINAL_CHECKS)/xcheck_fault.log)
+	python3 scripts/scan_shift.py --netlist $(OUT_DIR)/final.v --work $(FINAL_CHECKS)/shift
+	@$(call expect_fail,python3 scripts/scan_shift.py --netlist $(OUT_DIR)/final.v --fault 9 --work $(FINAL_CHECKS)/shift_fault,$(FINAL_CHECKS)/shift_fault.log)
+	@grep -q 'failed, and no other' $(FINAL_CHECKS)/shift_fault.log || { echo "checks: the shift fault failed other chains too"; exit 1; }
+	python3 scripts/idle_power.py --netlist $(OUT_DIR)/final.v --spef $(OUT_DIR)/final.spef --work $(FINAL_CHECKS)/power
+	@$(call expect_fail,python3 scripts/idle_power.py --netlist $(OUT_DIR)/final.v --spef $(OUT_DIR)/final.spef --fault --work $(FINAL_CHECKS)/power,$(FINAL_CHECKS)/power_fault.log)
+
+# Sign-off: the flow to GDS and the final reports, every check of the command, then the project's own
+# checks on the final netlist and layout; all of them run, and any failure fails the target
+signoff: $(GDS_STAMP) $(FINAL_REPORT_STAMP)
+	@mkdir -p build/signoff
+	@status=0; \
+	signoff run signoff/mimas_odc.toml -j $(NUM_CORES) 2>&1 | tee build/signoff/run.log || status=1; \
+	$(MAKE) --no-print-directory checks-final 2>&1 | tee build/signoff/checks_final.log || status=1; \
+	{ echo "Sign-off command:"; tail -1 build/signoff/run.log; \
+	  echo "Own checks on the final netlist and layout:"; grep -E '^(PASS|FAIL)|^check_floorplan: (PASS|FAIL)|^checks: ' build/signoff/checks_final.log; \
+	} > build/signoff/summary.txt; \
+	cat build/signoff/summary.txt; \
+	exit $$status
+
 # Continuous integration, in order; any failure stops it
 ci:
 	@echo "ci: model tests"
@@ -251,7 +316,8 @@ ci:
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory check-floorplan-fault
-	@echo "ci: 8 passed, 0 failed"
+	$(MAKE) --no-print-directory check-floorplan-slvt-fault
+	@echo "ci: 9 passed, 0 failed"
 
 clean-flow:
 	rm -rf $(OUT_DIR)/stamps $(OUT_DIR)/logs $(OUT_DIR)/reports $(OUT_DIR)/fault $(OUT_DIR)/*.odb $(OUT_DIR)/*.def $(OUT_DIR)/1_synth* \

@@ -28,9 +28,9 @@ set block [ord::get_db_block]
 # Put a buffer between each switching port and the logic; the clock port gets the trunk's root buffer
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 
-# Buffer scan_en, which reaches every scan flop and clock gate
-# Both modes hold it constant, so repair sees the net only with the case analysis lifted.
-unset_case_analysis [get_ports scan_en]
+# Buffer scan_en, which reaches every scan flop and clock gate, and what scan_mode drives
+# Both modes hold them constant, so repair sees their nets only with the case analysis lifted.
+unset_case_analysis [get_ports {scan_en scan_mode}]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set loads [lmap iterm [$scan_enable getITerms] {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
 insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets scan_en] -load_pins $loads \
@@ -65,11 +65,12 @@ proc sink_centre {net} {
   return [list [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]]
 }
 
-# Buffer of a clock net at a place, driving a new net of the same name
+# Buffer of a clock net at a place, driving a new net named after it
+# A net that shares its name with an instance gets no parasitics from the SPEF reader.
 proc clock_buffer {master name x y input} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $net
@@ -169,7 +170,7 @@ dict for {side iterms} $free {
     $iterm connect $tap
   }
   dict set group_roots clock_free_$side A
-  lappend tree_nets clock_free_$side
+  lappend tree_nets [$tap getName]
   puts [format "cts: tap clock_free_%s at %.1f %.1f, %d registers" $side $x $y [llength $iterms]]
 }
 
@@ -263,7 +264,7 @@ proc delay_clock {iterm} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name clock_delay -net_name clock_delay
+    -buffer_name clock_delay -net_name clock_delayed
 }
 
 # Delay every key (gate or leaf) that arrives early against a target, at the input that the key names
@@ -371,7 +372,7 @@ proc delay_banks {lane} {
   lassign [$input getAvgXY] found x y
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [[$input getNet] getName]] \
     -load_pins [lmap buffer $buffers {get_pins [$buffer getName]/A}] \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clock_delay -net_name clock_delay
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clock_delay -net_name clock_delayed
 }
 set bank_clock_lead 30.0
 set before [bank_leads FF]
@@ -446,10 +447,12 @@ close $report
 puts [read [open $report_dir/4_cts_tree.txt]]
 
 # Time the ports against the registers' mean arrival, now that the tree is built
-# scan_en is left free, so that the shift paths from each QN to the next SI get hold repair too.
+# scan_en is left free, so that the shift paths from each QN to the next SI get hold repair too; its own
+# paths to the scan flops and gates are left out, since it changes only between shift and capture.
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
 estimate_parasitics -placement
 
 # Report the worst slack at each corner, and hold at the banks' inputs at FF

@@ -11,6 +11,8 @@ foreach corner {SS FF} {
   }
 }
 read_db $out_dir/4_cts.odb
+set block [ord::get_db_block]
+
 # scan_en is left free, so that the shift paths from each QN to the next SI get hold repair too; its own
 # paths to the scan flops and gates are left out, since it changes only between shift and capture.
 set ::clock_tree_built 1
@@ -22,6 +24,36 @@ set_dont_use $repair_dont_use
 if {[llength [get_nets -quiet scan_tie_low]]} {
   set_dont_touch [get_nets scan_tie_low]
 }
+
+# Gate each chain's end to its scan_out port with scan_mode, beside the port's driver
+# The RTL ties scan_out low, and the stitched chains would drive it in every mode.
+set scan_mode_net [[$block findBTerm scan_mode] getNet]
+set and_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+set gates 0
+foreach bterm [$block getBTerms] {
+  if {![string match scan_out* [$bterm getName]]} continue
+  set port_net [$bterm getNet]
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  regsub -all {[][]} [$bterm getName] _ suffix
+  set gate [odb::dbInst_create $block $and_master scan_out_gate_$suffix]
+  set chain_end [odb::dbNet_create $block scan_out_chain_$suffix]
+  $driver disconnect
+  $driver connect $chain_end
+  [$gate findITerm A] connect $chain_end
+  [$gate findITerm B] connect $scan_mode_net
+  [$gate findITerm Y] connect $port_net
+  lassign [[$driver getInst] getLocation] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  incr gates
+}
+detailed_placement
+global_connect
+puts "global_route: $gates scan_out gates added"
 
 # Route signals on M2 to M7 and clocks on M4 to M7; M8 and M9 carry the supplies
 # The platform's adjustment leaves a quarter of each layer's tracks to the detailed router.
@@ -48,10 +80,14 @@ proc report_slack {label} {
 report_slack "routed"
 
 # Repair slew, capacitance and timing on the routes, rerouting what moved
+# Extraction in r05 read hold at FF up to 12 ps worse than these estimates, and slew on long nets up to
+# a tenth higher, so slew keeps a fifth of margin. Hold keeps 8 ps, and the ECO on the extracted
+# routes mends the rest: at 15 ps, 3,508 endpoints fell within the margin and repair made no headway
+# in 30 minutes.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 8
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_global_route_congestion_repair.rpt
 estimate_parasitics -global_routing

@@ -46,7 +46,7 @@ set counts [dict create cells 0 L 0 R 0 SL 0 scan_flops 0 flops 0]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![regexp {_ASAP7_75t_(L|R|SL)$} $master -> flavour]} continue
-  if {[string match TAPCELL* $master]} continue
+  if {[string match TAPCELL* $master] || [string match FILLER* $master]} continue
   dict incr counts cells
   dict incr counts $flavour
   if {[string match SDF* $master]} { dict incr counts scan_flops }
@@ -57,6 +57,11 @@ puts $summary [format "worst_setup_slack_ps %.1f" [sta::time_sta_ui [sta::worst_
 puts $summary [format "setup_tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 puts $summary [format "worst_hold_slack_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 puts $summary [format "hold_tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+set macro_inputs [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == $sram_master"] -filter "direction == input"]
+if {[llength $macro_inputs]} {
+  set worst [lindex [find_timing_paths -path_delay min -to $macro_inputs -group_path_count 1] 0]
+  puts $summary [format "bank_input_hold_slack_ps %.1f" [sta::time_sta_ui [$worst slack]]]
+}
 dict for {key value} $counts {
   puts $summary "$key $value"
 }
