@@ -17,16 +17,74 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set core_box [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {expr {double($value) / $dbu}}]
 
-# Check utilization: cells, taps and macros over the core
+# Sum the areas: taps count as standard cells, fill and decap do not
 set cell_area 0.0
+set macro_area 0.0
+set vt_cells [dict create L 0 R 0 SL 0]
+set other_cells 0
+set taps 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+  set name [$master getName]
+  if {[string match FILLER* $name] || [string match DECAP* $name]} continue
+  set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  if {[$master getType] eq "CORE_WELLTAP"} {
+    incr taps
+  } elseif {[regexp {_ASAP7_75t_(L|R|SL)$} $name -> flavour]} {
+    dict incr vt_cells $flavour
+  } else {
+    incr other_cells
+  }
 }
-set utilization [expr {100.0 * $cell_area / ([$core dx] * double([$core dy]))}]
+set core_width [expr {double([$core dx]) / $dbu}]
+set core_height [expr {double([$core dy]) / $dbu}]
+set die_width [expr {double([$die dx]) / $dbu}]
+set die_height [expr {double([$die dy]) / $dbu}]
+puts [format "check_floorplan: standard cells %.1f um2 with %d taps, fill and decap left out; macros %.1f um2" \
+  $cell_area $taps $macro_area]
+puts [format "check_floorplan: core %.3f x %.3f um, %.1f um2; die %.3f x %.3f um, %.1f um2" \
+  $core_width $core_height [expr {$core_width * $core_height}] $die_width $die_height [expr {$die_width * $die_height}]]
+
+# Check utilization: cells, taps and macros over the core
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "check_floorplan: utilization %.1f%%" $utilization]
 if {$utilization < 45.0 || $utilization > 55.0} {
   violation [format "utilization %.1f%% is outside 45%% to 55%%" $utilization]
+}
+
+# Size the outline for the target utilization, keeping the present core margins
+# The die is held at the aspect ratio: (ratio * H - margins_x) * (H - margins_y) = core area.
+set margin_x [expr {double([$core xMin] - [$die xMin] + [$die xMax] - [$core xMax]) / $dbu}]
+set margin_y [expr {double([$core yMin] - [$die yMin] + [$die yMax] - [$core yMax]) / $dbu}]
+set wanted_core [expr {($cell_area + $macro_area) / $target_utilization}]
+set linear [expr {$aspect_ratio * $margin_y + $margin_x}]
+set die_height_wanted [expr {($linear + sqrt($linear * $linear - 4.0 * $aspect_ratio * ($margin_x * $margin_y - $wanted_core))) \
+  / (2.0 * $aspect_ratio)}]
+set core_height_wanted [expr {$row_height * ceil(($die_height_wanted - $margin_y) / $row_height)}]
+set core_width_wanted [expr {$site_width * round(($aspect_ratio * ($core_height_wanted + $margin_y) - $margin_x) / $site_width)}]
+puts [format "check_floorplan: for %.0f%% utilization at %.1f:1 the core would be %.3f x %.3f um and the die %.3f x %.3f um (utilization %.1f%%, aspect %.4f)" \
+  [expr {100.0 * $target_utilization}] $aspect_ratio $core_width_wanted $core_height_wanted \
+  [expr {$core_width_wanted + $margin_x}] [expr {$core_height_wanted + $margin_y}] \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width_wanted * $core_height_wanted)}] \
+  [expr {($core_width_wanted + $margin_x) / ($core_height_wanted + $margin_y)}]]
+
+# Check the SLVT share of the standard cells, taps left out
+set slvt_limit 28.0
+set logic_cells [expr {[dict get $vt_cells L] + [dict get $vt_cells R] + [dict get $vt_cells SL] + $other_cells}]
+if {$logic_cells == 0} {
+  violation "no standard cells found"
+} else {
+  set slvt_share [expr {100.0 * [dict get $vt_cells SL] / $logic_cells}]
+  puts [format "check_floorplan: SLVT share %.2f%%, %d of %d standard cells (LVT %d, RVT %d, other %d)" \
+    $slvt_share [dict get $vt_cells SL] $logic_cells [dict get $vt_cells L] [dict get $vt_cells R] $other_cells]
+  if {$slvt_share > $slvt_limit} {
+    violation [format "SLVT share %.2f%% is over %.0f%%" $slvt_share $slvt_limit]
+  }
 }
 
 # Check the outline: 1.5:1 within 2%, long side east-west

@@ -13,6 +13,7 @@ import time
 from concurrent.futures import ThreadPoolExecutor
 
 from cell_models import ensure, physical_stubs, tt_libraries
+from netlist_names import separate, separate_parasitics
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 LIMIT = 0.15
@@ -120,6 +121,7 @@ def power_script(netlist, spef, sdc, vcd, report_path):
     ]
     if spef:
         lines.append(f"step {{read_spef {spef}}}")
+        lines.append("step {report_parasitic_annotation}")
     lines += [
         f"step {{read_vcd -scope {SCOPE} {vcd}}}",
         "step {report_activity_annotation}",
@@ -144,6 +146,10 @@ def parse_power(report_path, log):
         fail("no activity annotation summary in the power log")
     rows["annotated"] = int(annotated.group(1))
     rows["unannotated"] = int(missing.group(1))
+
+    # Count drivers whose nets the parasitics miss in whole or in part
+    drivers = re.findall(r"^Found (\d+) (unannotated|partially unannotated) drivers", log, re.M)
+    rows["unparasitic"] = sum(int(count) for count, _ in drivers)
     return rows
 
 
@@ -162,6 +168,8 @@ def measure_window(name, binary, netlist, spef, sdc, window, period_ns, work):
               os.path.join(work, f"{name}_power.log"), 1800)
 
     # Stop on a tool error, or on a clock period unlike the constraints, which scales activity wrong.
+    if spef and not re.search(r"^Found \d+ partially unannotated drivers", log, re.M):
+        fail(f"{name} window: no parasitic annotation summary in the power log")
     for warning in ("POWER_ERROR", "Warning 1452", "Warning 1453", "Warning 1450"):
         if warning in log:
             line = next(line for line in log.splitlines() if warning in line)
@@ -210,6 +218,11 @@ def main():
     with open(os.path.join(ROOT, "design.json")) as handle:
         period_ns = json.load(handle)["clocks"][0]["period_ns"]
 
+    # Rename nets that share an instance's name, for the simulator and the power tool alike
+    netlist, new_names = separate(netlist, os.path.join(work, "netlist_names.v"))
+    if spef:
+        spef = separate_parasitics(spef, new_names, os.path.join(work, "parasitics_names.spef"))
+
     # Run the workload to its end for the verdict and the windows
     binary = build_simulation(netlist, work)
     text = run([binary, "+test=workload", f"+period_ns={period_ns}"], os.path.join(work, "workload.log"), 900)
@@ -243,11 +256,14 @@ def main():
         pins = rows["annotated"] + rows["unannotated"]
         share = rows["annotated"] / pins if pins else 0.0
         if share < ANNOTATED_SHARE:
-            fail(f"{name} window: only {rows['annotated']} of {pins} pins take their activity from the simulation")
+            fail(f"{name} window: only {rows['annotated']} of {pins} pins take their activity from the simulation "
+                 f"({100 * share:.2f}%, at least {100 * ANNOTATED_SHARE:.0f}% needed)")
+        if spef and rows["unparasitic"]:
+            fail(f"{name} window: the parasitics miss the nets of {rows['unparasitic']} drivers in whole or in part")
         cells[name] = rows["Total"] - rows["Macro"]
         print(f"idle_power: {name:8} {rows['Sequential'] * 1e3:11.3f} {rows['Combinational'] * 1e3:14.3f} "
               f"{rows['Clock'] * 1e3:9.3f} {rows['Macro'] * 1e3:9.3f} {cells[name] * 1e3:9.3f}  "
-              f"({rows['annotated']} of {pins} pins annotated)")
+              f"({rows['annotated']} of {pins} pins annotated, {100 * share:.2f}%)")
     if cells["active"] <= 0:
         fail("no standard-cell power in the active window")
     ratio = cells["idle"] / cells["active"]

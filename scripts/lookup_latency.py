@@ -10,6 +10,7 @@ import sys
 from collections import defaultdict, deque
 
 from cell_models import tt_libraries
+from netlist_names import separate
 
 LIMIT = 5
 DESIGNED = 4
@@ -282,7 +283,9 @@ def main():
 
     if not os.path.isfile(arguments.netlist):
         fail(f"no netlist {arguments.netlist}")
-    netlist = write_fault(arguments.netlist, arguments.work) if arguments.fault else arguments.netlist
+    netlist, _ = separate(arguments.netlist, os.path.join(arguments.work, "netlist_names.v"))
+    if arguments.fault:
+        netlist = write_fault(netlist, arguments.work)
     work = os.path.join(arguments.work, "fault") if arguments.fault else arguments.work
     module = read_netlist(netlist, arguments.top, work)
     graph = Graph(module)

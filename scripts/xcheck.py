@@ -11,6 +11,7 @@ import sys
 import time
 
 from cell_models import ensure, physical_stubs
+from netlist_names import separate
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 TOP = "xcheck_top"
@@ -18,6 +19,7 @@ SRAM_MODEL = "model/fakeram7_128x64.sv"
 CLOCK_GATE_MODEL = "model/icg_model.sv"
 CLOCK_GATE_CELL = "ICGx1_ASAP7_75t_L"
 CELL_MODELS = "build/checks/cells/asap7_tt_cells.v"
+FAULT_REGISTER = "pix_out_valid_reg"
 
 
 def fail(message):
@@ -77,11 +79,38 @@ def fault_copy(work):
     return files
 
 
+# Netlist copy in which the pix_out_valid register loads its own inverted output
+# Reset then never reaches the register, so an unknown start value stays unknown.
+def fault_netlist(netlist, work):
+    fault_dir = os.path.join(work, "fault")
+    os.makedirs(fault_dir, exist_ok=True)
+    with open(netlist) as handle:
+        text = handle.read()
+    match = re.search(r"^\s*\w+\s+" + FAULT_REGISTER + r"\s*\((.*?)\);", text, re.M | re.S)
+    if not match:
+        fail(f"fault: no register {FAULT_REGISTER} in the netlist")
+    pins = match.group(1)
+    data = re.search(r"\.D\(([^()]*)\)", pins)
+    output = re.search(r"\.QN\(([^()]*)\)", pins)
+    if not data or not output:
+        fail(f"fault: register {FAULT_REGISTER} has no D or QN connection")
+    start = match.start(1) + data.start(1)
+    end = match.start(1) + data.end(1)
+    text = text[:start] + output.group(1) + text[end:]
+    copy = os.path.join(fault_dir, "netlist_valid_loop.v")
+    with open(copy, "w") as handle:
+        handle.write(text)
+    print(f"xcheck: fault: D of {FAULT_REGISTER} moved from {data.group(1).strip()} to its own QN "
+          f"{output.group(1).strip()} in {copy}")
+    return copy
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", help="gate-level netlist to check instead of the RTL")
     parser.add_argument("--work", default="build/checks/xcheck")
-    parser.add_argument("--fault", action="store_true", help="check a copy of the RTL with one reset removed")
+    parser.add_argument("--fault", action="store_true",
+                        help="check a copy of the RTL, or of the netlist when one is given, with one reset removed")
     arguments = parser.parse_args()
     sys.stdout.reconfigure(line_buffering=True)
 
@@ -96,10 +125,14 @@ def main():
         netlist = os.path.join(ROOT, arguments.netlist)
         if not os.path.isfile(netlist):
             fail(f"no netlist {arguments.netlist}")
+        netlist, _ = separate(netlist, os.path.join(work, "netlist_names.v"))
+        name = "gates"
+        if arguments.fault:
+            netlist = fault_netlist(netlist, work)
+            name = "gates_fault"
         models = cell_models()
         stubs = physical_stubs(netlist, models, os.path.join(work, "physical_cells.v"))
         sources = [models, stubs, CLOCK_GATE_MODEL, SRAM_MODEL, netlist]
-        name = "gates"
         print(f"xcheck: gate-level netlist {arguments.netlist} with cell models from the TT Liberty functions")
     elif arguments.fault:
         sources = fault_copy(work) + [SRAM_MODEL, CLOCK_GATE_MODEL]

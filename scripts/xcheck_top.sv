@@ -76,6 +76,13 @@ module xcheck_top;
   int stream_beats_out = 0;
   int stream_beats_in = 0;
 
+  // unknown cycles and the first of them, per judged output
+  localparam int JUDGED = 10;
+  string judged_names [JUDGED] = '{"pix_out_valid", "pix_out_frame", "pix_out_line", "prev_tready", "cur_tvalid",
+                                   "cur_tlast", "cur_tuser", "scan_out", "pix_out_data", "cur_tdata"};
+  int unknown_counts [JUDGED];
+  int first_unknown [JUDGED];
+
   always @(posedge clk) begin
     cycle <= cycle + 1;
   end
@@ -92,16 +99,19 @@ module xcheck_top;
     string unknown;
     unknown = "";
     if (cycle >= JUDGE_FROM) begin
-      if ($isunknown(pix_out_valid)) unknown = {unknown, " pix_out_valid"};
-      if ($isunknown(pix_out_frame)) unknown = {unknown, " pix_out_frame"};
-      if ($isunknown(pix_out_line)) unknown = {unknown, " pix_out_line"};
-      if ($isunknown(prev_tready)) unknown = {unknown, " prev_tready"};
-      if ($isunknown(cur_tvalid)) unknown = {unknown, " cur_tvalid"};
-      if ($isunknown(cur_tlast)) unknown = {unknown, " cur_tlast"};
-      if ($isunknown(cur_tuser)) unknown = {unknown, " cur_tuser"};
-      if ($isunknown(scan_out)) unknown = {unknown, " scan_out"};
-      if (pix_out_valid === 1'b1 && $isunknown(pix_out_data)) unknown = {unknown, " pix_out_data"};
-      if (cur_tvalid === 1'b1 && $isunknown(cur_tdata)) unknown = {unknown, " cur_tdata"};
+      logic [JUDGED-1:0] unknown_bits;
+      unknown_bits = {cur_tvalid === 1'b1 && $isunknown(cur_tdata),
+                      pix_out_valid === 1'b1 && $isunknown(pix_out_data),
+                      $isunknown(scan_out), $isunknown(cur_tuser), $isunknown(cur_tlast), $isunknown(cur_tvalid),
+                      $isunknown(prev_tready), $isunknown(pix_out_line), $isunknown(pix_out_frame),
+                      $isunknown(pix_out_valid)};
+      for (int output_index = 0; output_index < JUDGED; output_index++) begin
+        if (unknown_bits[output_index]) begin
+          unknown = {unknown, " ", judged_names[output_index]};
+          if (unknown_counts[output_index] == 0) first_unknown[output_index] = cycle;
+          unknown_counts[output_index]++;
+        end
+      end
       if (unknown != "") begin
         unknown_cycles++;
         if (reported < 20) begin
@@ -217,8 +227,19 @@ module xcheck_top;
 
     $display("xcheck: %0d cycles judged from cycle %0d, %0d pixel beats and %0d stream beats out, %0d stream beats in",
              cycle - JUDGE_FROM + 1, JUDGE_FROM, pixel_beats_out, stream_beats_out, stream_beats_in);
+    for (int output_index = 0; output_index < JUDGED; output_index++) begin
+      if (unknown_counts[output_index] > 0) begin
+        $display("xcheck: %s unknown in %0d cycles, first at cycle %0d", judged_names[output_index],
+                 unknown_counts[output_index], first_unknown[output_index]);
+      end
+    end
     if (unknown_cycles > 0) begin
-      $display("XCHECK FAIL %0d cycles with an unknown control output or valid data", unknown_cycles);
+      string outputs;
+      outputs = "";
+      for (int output_index = 0; output_index < JUDGED; output_index++) begin
+        if (unknown_counts[output_index] > 0) outputs = {outputs, " ", judged_names[output_index]};
+      end
+      $display("XCHECK FAIL %0d cycles with an unknown control output or valid data:%s", unknown_cycles, outputs);
     end else if (pixel_beats_out == 0 || stream_beats_out == 0) begin
       $display("XCHECK FAIL the design sent no pixel or stream beat, so nothing was exercised");
     end else begin
