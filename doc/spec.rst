@@ -559,14 +559,16 @@ sustained active power, and the planned gates give an estimate near 8%.
 Scan
 ----
 
-The 11,607 flops form 16 scan chains from scan_in[15:0] to scan_out[15:0], stitched by location
+The 11,608 flops form 16 scan chains from scan_in[15:0] to scan_out[15:0], stitched by location
 after placement. The die is cut into 16 strips of equal flop count, west to east in port order, and
-each chain runs through its strip in the order of shortest wire. Chains 0 to 6 hold 726 flops and
-chains 7 to 15 hold 725. scan_out is tied low in the RTL until the flow stitches the chains. In
+each chain runs through its strip in the order of shortest wire. Chains 0 to 7 hold 726 flops and
+chains 8 to 15 hold 725. scan_out is tied low in the RTL. After stitching, each chain's last flop
+reaches its scan_out port through an AND gate with scan_mode, so that the port stays low in
+functional operation as the RTL has it. In
 scan_mode the synchronized reset is held off, and scan_en opens all clock gates, so no lockup latch
 is needed on this single rising-edge clock. ASAP7 scan flops have only a QN output, so a chain of
-odd length inverts its data and one of even length does not. Both reset synchronizer flops lie
-inside chain 7, away from its ends.
+odd length inverts its data and one of even length does not. The reset synchronizer's flops lie
+inside chain 7, 4 or more flops from its end.
 
 Port timing
 -----------

@@ -6,7 +6,8 @@ The tree is built by flow/cts.tcl on the scan-stitched placement. The clock pin 
 the south edge, and a BUFx16f root drives a trunk up the die's middle with branch buffers at the
 pixel 1 lane row, between the rows and at the pixel 0 lane row. Each lane's clock gate is placed at
 the lane's centre, the compressor, decompressor and band gates at their registers' centre, and each
-gate drives one BUFx12 beside it. The banks are taken off their lanes' gated clocks before the tree
+gate drives one BUFx8 beside it, held in place while the trees are built (left free, the tree
+builder moved it 55 um away and ICGx1 then gave 150 ps of slew at SS). The banks are taken off their lanes' gated clocks before the tree
 builder runs, so that it does not give them a macro tree of their own, and rejoin the lanes' trees
 afterwards. Clock wires are estimated on M5. Groups and leaves are then balanced with buffers to a
 common arrival.
@@ -56,6 +57,8 @@ corner a session, with estimated wires:
     TT  worst_setup_slack_ps 148.7 worst_hold_slack_ps 8.1
 
 The worst setup path is again a lane's horizontal interpolation (u_lane_p0_r.horizontal_step[18]
-at +7.1 ps). The two-corner repair session reads SS 36 ps worse than the one-corner report. Shift
-mode was not repaired in this run: with scan_en held at 0 in the functional SDC, the scan paths get
-no hold repair. Routing had not finished when this record was written.
+at +7.1 ps). The repair session lifted the case analysis on scan_en, so that the shift paths from
+each QN to the next SI got hold repair; that also timed scan_en's own paths to the 11,608 SE pins,
+which gave the -694.3 ps (8,605 SE endpoints) and the -29.1 ps left after repair, and took 166 cells.
+The one-corner reports hold scan_en at 0 and do not see those paths. Later runs leave scan_en's own
+paths out of repair with a false path in the flow's session only.

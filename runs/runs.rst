@@ -4,7 +4,7 @@ Runs
 
 Each row is one run of the flow that decided something. Slacks are setup at SS and hold at FF,
 both with 5% OCV (10% on the SRAMs) and the SDC's uncertainty, with an ideal clock up to placement
-and the built tree after it. Overflow and DRC counts wait for the first routed run.
+and the built tree after it. Routed runs are timed on the extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -59,3 +59,13 @@ and the built tree after it. Overflow and DRC counts wait for the first routed r
      - not run
      - 80,868
      - not recorded
+   * - `r05 <r05_first_route.rst>`_
+     - 6d066e3
+     - GDS
+     - +31.0
+     - 0
+     - -7.1
+     - 0
+     - 0
+     - 81,059
+     - 11,217 (routed)
