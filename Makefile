@@ -94,7 +94,7 @@ define run_stage
 	echo "flow: $(1) done in $$seconds s"
 endef
 
-.PHONY: synth floorplan global-place place reports scan cts global-route route finish eco gds signoff checks-final ci-flow check-floorplan check-floorplan-fault check-floorplan-slvt-fault clean-flow ci cases function early checks
+.PHONY: synth floorplan global-place place reports scan cts global-route route finish eco gds signoff checks-final final-latency final-floorplan final-xcheck final-shift final-power ci-flow check-floorplan check-floorplan-fault check-floorplan-slvt-fault clean-flow ci cases function early checks
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
@@ -273,27 +273,46 @@ checks: $(SYNTH_STAMP)
 	@$(call expect_fail,python3 scripts/lookup_latency.py --fault $(OUT_DIR)/1_synth.v,build/checks/latency_fault.log)
 
 # The project's own checks on the final netlist and routed database, each with its scripted fault
+# Each is a target of its own, so that make -k runs them all.
 FINAL_CHECKS := build/checks_final
-checks-final: $(ECO_STAMP)
+FINAL_CHECK_TARGETS := final-latency final-floorplan final-xcheck final-shift final-power
+checks-final: $(FINAL_CHECK_TARGETS)
+
+final-latency: $(ECO_STAMP)
 	@mkdir -p $(FINAL_CHECKS)
 	python3 scripts/lookup_latency.py --work $(FINAL_CHECKS)/latency $(OUT_DIR)/final.v
 	@$(call expect_fail,python3 scripts/lookup_latency.py --fault --work $(FINAL_CHECKS)/latency $(OUT_DIR)/final.v,$(FINAL_CHECKS)/latency_fault.log)
+
+final-floorplan: $(ECO_STAMP)
 	$(STAGE_ENV) DATABASE=$(OUT_DIR)/final.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+final-xcheck: $(ECO_STAMP)
+	@mkdir -p $(FINAL_CHECKS)
 	python3 scripts/xcheck.py --netlist $(OUT_DIR)/final.v --work $(FINAL_CHECKS)/xcheck
 	@$(call expect_fail,python3 scripts/xcheck.py --netlist $(OUT_DIR)/final.v --fault --work $(FINAL_CHECKS)/xcheck_fault,$(FINAL_CHECKS)/xcheck_fault.log)
+
+final-shift: $(ECO_STAMP)
+	@mkdir -p $(FINAL_CHECKS)
 	python3 scripts/scan_shift.py --netlist $(OUT_DIR)/final.v --work $(FINAL_CHECKS)/shift
 	@$(call expect_fail,python3 scripts/scan_shift.py --netlist $(OUT_DIR)/final.v --fault 9 --work $(FINAL_CHECKS)/shift_fault,$(FINAL_CHECKS)/shift_fault.log)
 	@grep -q 'failed, and no other' $(FINAL_CHECKS)/shift_fault.log || { echo "checks: the shift fault failed other chains too"; exit 1; }
+
+final-power: $(ECO_STAMP)
+	@mkdir -p $(FINAL_CHECKS)
 	python3 scripts/idle_power.py --netlist $(OUT_DIR)/final.v --spef $(OUT_DIR)/final.spef --work $(FINAL_CHECKS)/power
 	@$(call expect_fail,python3 scripts/idle_power.py --netlist $(OUT_DIR)/final.v --spef $(OUT_DIR)/final.spef --fault --work $(FINAL_CHECKS)/power,$(FINAL_CHECKS)/power_fault.log)
 
 # Sign-off: the flow to GDS and the final reports, every check of the command, then the project's own
-# checks on the final netlist and layout; all of them run, and any failure fails the target
+# checks on the final netlist and layout beside it; all of them run, and any failure fails the target
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
+SIGNOFF_ARGS ?=
 signoff: $(GDS_STAMP) $(FINAL_REPORT_STAMP)
 	@mkdir -p build/signoff
 	@status=0; \
-	signoff run signoff/mimas_odc.toml -j $(NUM_CORES) 2>&1 | tee build/signoff/run.log || status=1; \
-	$(MAKE) --no-print-directory checks-final 2>&1 | tee build/signoff/checks_final.log || status=1; \
+	{ $(MAKE) --no-print-directory -k checks-final > build/signoff/checks_final.log 2>&1; echo $$? > build/signoff/checks_final.status; } & \
+	signoff run signoff/mimas_odc.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff/run.log || status=1; \
+	wait; \
+	[ "$$(cat build/signoff/checks_final.status)" = 0 ] || status=1; \
 	{ echo "Sign-off command:"; tail -1 build/signoff/run.log; \
 	  echo "Own checks on the final netlist and layout:"; grep -E '^(PASS|FAIL)|^check_floorplan: (PASS|FAIL)|^checks: ' build/signoff/checks_final.log; \
 	} > build/signoff/summary.txt; \

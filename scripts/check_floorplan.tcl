@@ -157,6 +157,46 @@ if {$banks != 24} {
   violation "found $banks banks, planned 24"
 }
 
+# Report the placement density of each lane's channel, between its west and east banks
+# A figure for the plan review only; the plan's 70% is not checked here.
+set lanes [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} continue
+  if {![regexp {^(u_lane_p[01]_[rgb])\.} [$inst getName] -> lane]} continue
+  set box [$inst getBBox]
+  if {![dict exists $lanes $lane]} {
+    dict set lanes $lane [list -1e18 1e18 1e18 -1e18]
+  }
+  lassign [dict get $lanes $lane] x0 x1 y0 y1
+  if {[$inst getOrient] eq "MY"} {
+    set x0 [expr {max($x0, [$box xMax])}]
+  } else {
+    set x1 [expr {min($x1, [$box xMin])}]
+  }
+  dict set lanes $lane [list $x0 $x1 [expr {min($y0, [$box yMin])}] [expr {max($y1, [$box yMax])}]]
+}
+dict for {lane channel} $lanes {
+  lassign $channel x0 x1 y0 y1
+  if {$x1 <= $x0} {
+    puts "check_floorplan: $lane has no channel between its banks"
+    continue
+  }
+  set used 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} continue
+    set box [$inst getBBox]
+    set width [expr {min($x1, [$box xMax]) - max($x0, [$box xMin])}]
+    set height [expr {min($y1, [$box yMax]) - max($y0, [$box yMin])}]
+    if {$width > 0 && $height > 0} {
+      set used [expr {$used + double($width) * $height}]
+    }
+  }
+  set density [expr {100.0 * $used / (double($x1 - $x0) * ($y1 - $y0))}]
+  puts [format "check_floorplan: %s channel %.2f x %.2f um, density %.1f%%" $lane \
+    [expr {double($x1 - $x0) / $dbu}] [expr {double($y1 - $y0) / $dbu}] $density]
+}
+
 # Check that each pin lies on its side
 set edges [dict create west [$die xMin] east [$die xMax] south [$die yMin] north [$die yMax]]
 set sides [dict create clk south]
