@@ -150,19 +150,27 @@ R9
    product at +65.4 ps with no SLVT cell (run r03).
 
 R10
-   Not measured yet. The first routed run gives it. At placement (r03) the core sized for 50% with a
-   15% allowance for the tree and repair reads 46.9%.
+   The floorplan sized the core for 50% from 9,757.4 um\ :sup:`2` of synthesized cells, 846.2 of
+   scan and a 15% allowance for the tree and repair (2,309.8 in all), with 8,667.6 of banks. In the
+   routed run r06, before its ECO, the standard cells take 11,209.8 um\ :sup:`2` (6,869 taps
+   included, fill left out) and utilization is 48.1%. The allowance covered the tree, the repairs
+   and 3,736 hold buffers. A 1.5:1 core of 244.890 by 162.540 um (die 247.050 by 164.700 um) would
+   give 50% for that area.
 
 R11
-   Before the clock tree (r03, ideal clock) 1,744 SRAM input pins missed hold at FF by up to 16 ps.
-   With the tree of run r04 the banks lead their lanes' registers by 23 to 42 ps at FF. Before
-   repair, 337 bank inputs lay within 5 ps of their hold limit at FF, and after it 2. Hold repair
-   added 3,154 buffers to the whole design, ports and register paths included, against 3,500 to
-   5,300 foreseen for the bank inputs alone. These figures use estimated wires, before routing.
+   After the clock tree of r06 the banks lead their lanes' registers by 22.8 to 41.7 ps at FF.
+   Before repair 337 bank inputs lay within 5 ps of their hold limit at FF, after it 2. Hold
+   repair added 3,153 buffers after the tree and 583 at global routing (8 ps margin), ports and
+   register paths included, against 3,500 to 5,300 foreseen for the bank inputs alone. On the
+   extracted routes of r06, before its ECO, the worst hold slack at a bank input at FF is +2.2 ps,
+   and the worst anywhere -8.0 ps (run r06, flow/report_timing.tcl on the extracted parasitics).
+   The ECO stage found 166 endpoints within 4 ps at SS, TT or FF and added 172 buffers, but its
+   routing did not converge and its layout was not judged.
 
 R12
-   The lane channels are 22 um between bank edges. Their placement density was 50 to 58% at
-   PREFETCH_BLOCKS 8 (r02), and the farthest bank pin lies 34.5 um from its lane centre.
+   The lane channels are 22 um between bank edges (halos included) and 47.2 um tall. In the routed
+   run r06 their placement density is 43.8 to 54.2%, against 41.4 to 48.4% at placement (r03 and
+   the placement kept for r06), and the farthest bank pin lies 34.5 um from its lane centre.
 
 Mutant survivors
 ================

@@ -845,3 +845,13 @@ The project's scripts cover what the testbench cannot. They measure the lookup l
 netlist, run a four-state simulation in Icarus in which no control output is unknown after reset,
 shift a pattern through each scan chain, and compute the idle power ratio from the activity of the
 workload run at TT.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 03cda05. The first full pass to GDS (runs r05 and r06) called for no
+change to it: what those runs found lay in the flow (net names after the clock tree, the scan_out
+ports of the stitched chains, hold and slew after extraction, register names after synthesis).
+From here an RTL change needs a reason from a report, a review or a failing test. One known
+weakness stands: u_decomp.buffer_tag has no reset, which the four-state check finds at
+PREFETCH_BLOCKS 8 and not at the shipped value of 4.

@@ -3,7 +3,7 @@ r05: first routed run
 =======================
 
 The tree of r04 was routed, filled, extracted and streamed to GDS by make route and make gds, on
-8 threads.
+8 threads, from commit 6d066e3 with the fillers of every flavour that commit 34eddef holds.
 
 .. list-table::
    :header-rows: 1

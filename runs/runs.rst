@@ -69,3 +69,13 @@ and the built tree after it. Routed runs are timed on the extracted parasitics.
      - 0
      - 81,059
      - 11,217 (routed)
+   * - `r06 <r06_signoff_pass.rst>`_
+     - c4b89de
+     - GDS before the ECO; whole sign-off run
+     - +28.9
+     - 0
+     - -8.0
+     - 0
+     - 0
+     - 81,313
+     - 11,209.8 (routed, taps included)
