@@ -53,8 +53,10 @@ proc report_slack {label} {
 report_slack "routed"
 
 # Hold endpoints under the margin at any corner, with their worst slack
-# The new buffers' short nets have no extracted parasitics, so a margin covers them.
-set hold_margin 4.0
+# The new buffers' short nets have no extracted parasitics, so a margin covers them. In r06 a margin of
+# 4 ps chose 166 endpoints and the incremental routing of 172 buffers did not converge; this margin
+# reads the extracted routes as sign-off does (r06: -8.0 ps at FF in both), so 2 ps is kept.
+set hold_margin 2.0
 set setup_reserve 40.0
 proc hold_endpoints {} {
   global corners hold_margin

@@ -25,28 +25,40 @@ if {[llength [get_nets -quiet scan_tie_low]]} {
   set_dont_touch [get_nets scan_tie_low]
 }
 
-# Gate each chain's end to its scan_out port with scan_mode, beside the port's driver
-# The RTL ties scan_out low, and the stitched chains would drive it in every mode.
+# Gate each chain's end with scan_mode ahead of its scan_out port buffer
+# The RTL ties scan_out low, and the stitched chains would drive it in every mode. The gate stands
+# before the port buffer, so that the port is still driven by a buffer alone.
 set scan_mode_net [[$block findBTerm scan_mode] getNet]
 set and_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
 set gates 0
 foreach bterm [$block getBTerms] {
   if {![string match scan_out* [$bterm getName]]} continue
-  set port_net [$bterm getNet]
-  foreach iterm [$port_net getITerms] {
+  set driver {}
+  foreach iterm [[$bterm getNet] getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver $iterm
     }
   }
+  if {$driver eq {} || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    error "global_route: [$bterm getName] is not driven by a port buffer"
+  }
+  set port_buffer [$driver getInst]
+  set buffer_input {}
+  foreach iterm [$port_buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      set buffer_input $iterm
+    }
+  }
   regsub -all {[][]} [$bterm getName] _ suffix
+  set chain_end [$buffer_input getNet]
   set gate [odb::dbInst_create $block $and_master scan_out_gate_$suffix]
-  set chain_end [odb::dbNet_create $block scan_out_chain_$suffix]
-  $driver disconnect
-  $driver connect $chain_end
+  set gated [odb::dbNet_create $block scan_out_gated_$suffix]
+  $buffer_input disconnect
   [$gate findITerm A] connect $chain_end
   [$gate findITerm B] connect $scan_mode_net
-  [$gate findITerm Y] connect $port_net
-  lassign [[$driver getInst] getLocation] x y
+  [$gate findITerm Y] connect $gated
+  $buffer_input connect $gated
+  lassign [$port_buffer getLocation] x y
   $gate setLocation $x $y
   $gate setPlacementStatus PLACED
   incr gates
@@ -81,13 +93,14 @@ report_slack "routed"
 
 # Repair slew, capacitance and timing on the routes, rerouting what moved
 # Extraction in r05 read hold at FF up to 12 ps worse than these estimates, and slew on long nets up to
-# a tenth higher, so slew keeps a fifth of margin. Hold keeps 8 ps, and the ECO on the extracted
-# routes mends the rest: at 15 ps, 3,508 endpoints fell within the margin and repair made no headway
-# in 30 minutes.
+# a tenth higher, so slew keeps a fifth of margin. In r06 a hold margin of 8 ps left 166 endpoints within
+# 4 ps after extraction (worst -8.0 ps at FF), too many for the ECO's incremental routing to converge,
+# and at 15 ps in r05 3,508 endpoints fell within the margin and repair made no headway in 30 minutes.
+# Hold keeps 12 ps, and the ECO on the extracted routes mends the rest.
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 8
+repair_timing -hold -hold_margin 12
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_global_route_congestion_repair.rpt
 estimate_parasitics -global_routing

@@ -26,7 +26,23 @@ setattr -set keep 1 t:$sram_master t:$clock_gate_master
 # Synthesize to generic gates, flattened
 # The adder map stays empty: the kit's full and half adders make slow carry chains at this size.
 set extra_map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-synth -top $top -flatten -run :fine -noabc -extra-map $extra_map
+# The coarse steps run by hand, without FSM recoding and with memories kept at their RTL width,
+# so that every register keeps the name of its RTL element; the stock script renamed 396 of them.
+synth -top $top -run :coarse
+yosys proc
+flatten
+opt_expr
+opt_clean
+opt -nodffe -nosdff
+opt
+wreduce
+peepopt
+opt_clean
+alumacc
+share
+opt
+memory -nomap -nowiden -nordff
+opt_clean
 synth -top $top -run fine:check -noabc -extra-map $extra_map
 opt -purge
 
