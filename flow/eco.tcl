@@ -53,10 +53,10 @@ proc report_slack {label} {
 report_slack "routed"
 
 # Hold endpoints under the margin at any corner, with their worst slack
-# The new buffers' short nets have no extracted parasitics, so a margin covers them. In r06 a margin of
-# 4 ps chose 166 endpoints and the incremental routing of 172 buffers did not converge; this margin
-# reads the extracted routes as sign-off does (r06: -8.0 ps at FF in both), so 2 ps is kept.
-set hold_margin 2.0
+# The new buffers' short nets have no extracted parasitics, and every net is routed again after the
+# edits, which moves slack by a few ps, so a margin of 5 ps covers both. The timing here reads the
+# extracted routes as sign-off does (r06: -8.0 ps at FF in both).
+set hold_margin 5.0
 set setup_reserve 40.0
 proc hold_endpoints {} {
   global corners hold_margin
@@ -203,8 +203,20 @@ if {[dict size $endpoints] == 0 && [llength $slew_pins] == 0} {
   }
   puts "eco: [dict size $moved] cells new, moved or resized, $unrouted nets unrouted"
 
-  # Route what the edits touched
+  # Route the touched nets globally, then every signal net again in detail along the guides
+  # Incremental detailed routing did not converge on this block: each of its passes covers the whole
+  # die (about 16 minutes), and in r06 (172 buffers) and r07 (43 buffers) its third pass stopped on a
+  # pin that no edit had touched (DRT-1231), after which the counts rose again. Routing every net
+  # again along the kept guides is what converged in the routing stage itself.
   global_route -end_incremental
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+  puts "eco: $rerouted more nets unrouted, to route every signal net again along its guide"
   # Route, and unroute the net of any pin that the router finds no access to past the old wires
   # Such a pin (DRT-1231) can lie on a net that the edits did not touch; routed again, it is reached.
   for {set attempt 1} {1} {incr attempt} {

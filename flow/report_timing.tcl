@@ -58,9 +58,15 @@ puts $summary [format "setup_tns_ps %.1f" [sta::time_sta_ui [sta::total_negative
 puts $summary [format "worst_hold_slack_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 puts $summary [format "hold_tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
 set macro_inputs [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == $sram_master"] -filter "direction == input"]
+# In shift mode OpenSTA passes no clock through a clock gate whose test enable is held at 1, so the
+# banks have no timed path there: the line then says so, and sign-off times them.
 if {[llength $macro_inputs]} {
   set worst [lindex [find_timing_paths -path_delay min -to $macro_inputs -group_path_count 1] 0]
-  puts $summary [format "bank_input_hold_slack_ps %.1f" [sta::time_sta_ui [$worst slack]]]
+  if {$worst eq ""} {
+    puts $summary "bank_input_hold_slack_ps untimed"
+  } else {
+    puts $summary [format "bank_input_hold_slack_ps %.1f" [sta::time_sta_ui [$worst slack]]]
+  }
 }
 dict for {key value} $counts {
   puts $summary "$key $value"
