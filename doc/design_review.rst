@@ -150,27 +150,27 @@ R9
    product at +65.4 ps with no SLVT cell (run r03).
 
 R10
-   The floorplan sized the core for 50% from 9,757.4 um\ :sup:`2` of synthesized cells, 846.2 of
-   scan and a 15% allowance for the tree and repair (2,309.8 in all), with 8,667.6 of banks. In the
-   routed run r06, before its ECO, the standard cells take 11,209.8 um\ :sup:`2` (6,869 taps
-   included, fill left out) and utilization is 48.1%. The allowance covered the tree, the repairs
-   and 3,736 hold buffers. A 1.5:1 core of 244.890 by 162.540 um (die 247.050 by 164.700 um) would
-   give 50% for that area.
+   The floorplan of run r07 sized the core for 50% from 9,845.9 um\ :sup:`2` of synthesized cells,
+   846.0 of scan and a 15% allowance for the tree and repair (2,322.9 in all), with 8,667.6 of
+   banks. In the routed run r07, after its ECO, the standard cells take 11,390.5 um\ :sup:`2`
+   (6,995 taps included, fill left out) and utilization is 48.3%. The allowance covered the tree,
+   the repairs and 4,823 hold buffers. A 1.5:1 core of 246.132 by 163.350 um (die 248.292 by
+   165.510 um) would give 50% for that area (scripts/check_floorplan.tcl on the final database of
+   r07). Run r06 read 11,209.8 um\ :sup:`2` and 48.1% before its ECO.
 
 R11
-   After the clock tree of r06 the banks lead their lanes' registers by 22.8 to 41.7 ps at FF.
-   Before repair 337 bank inputs lay within 5 ps of their hold limit at FF, after it 2. Hold
-   repair added 3,153 buffers after the tree and 583 at global routing (8 ps margin), ports and
-   register paths included, against 3,500 to 5,300 foreseen for the bank inputs alone. On the
-   extracted routes of r06, before its ECO, the worst hold slack at a bank input at FF is +2.2 ps,
-   and the worst anywhere -8.0 ps (run r06, flow/report_timing.tcl on the extracted parasitics).
-   The ECO stage found 166 endpoints within 4 ps at SS, TT or FF and added 172 buffers, but its
-   routing did not converge and its layout was not judged.
+   After the clock tree of r07 the banks lead their lanes' registers by 23.9 to 37.1 ps at FF.
+   Before repair 349 bank inputs lay within 5 ps of their hold limit at FF, after it none. Hold
+   repair added 3,025 buffers after the tree, 1,716 at global routing (12 ps margin) and 82 in the
+   ECO on the extracted routes, ports and register paths included, against 3,500 to 5,300 foreseen
+   for the bank inputs alone. On the final extracted routes of r07 the worst hold slack at a bank
+   input at FF is +5.1 ps (flow/report_timing.tcl), and sign-off reads -0.4 ps at FF on one port
+   input path, listed in signoff/pending.
 
 R12
    The lane channels are 22 um between bank edges (halos included) and 47.2 um tall. In the routed
-   run r06 their placement density is 43.8 to 54.2%, against 41.4 to 48.4% at placement (r03 and
-   the placement kept for r06), and the farthest bank pin lies 34.5 um from its lane centre.
+   run r07 their placement density is 43.2 to 54.4% (r06: 43.8 to 54.2%; 41.4 to 48.4% at the
+   placement of r03), and the farthest bank pin lies 34.5 um from its lane centre.
 
 Mutant survivors
 ================

@@ -849,9 +849,10 @@ workload run at TT.
 RTL freeze
 ==========
 
-The RTL is frozen at commit 03cda05. The first full pass to GDS (runs r05 and r06) called for no
+The RTL is frozen at commit 03cda05. The first full pass to GDS (runs r05 to r07) called for no
 change to it: what those runs found lay in the flow (net names after the clock tree, the scan_out
-ports of the stitched chains, hold and slew after extraction, register names after synthesis).
+ports of the stitched chains, hold and slew after extraction, register names after synthesis, the
+ECO's routing).
 From here an RTL change needs a reason from a report, a review or a failing test. One known
 weakness stands: u_decomp.buffer_tag has no reset, which the four-state check finds at
 PREFETCH_BLOCKS 8 and not at the shipped value of 4.

@@ -6,6 +6,10 @@ Each row is one run of the flow that decided something. Slacks are setup at SS a
 both with 5% OCV (10% on the SRAMs) and the SDC's uncertainty, with an ideal clock up to placement
 and the built tree after it. Routed runs are timed on the extracted parasitics.
 
+signoff.csv in this folder is generated, not edited: ``signoff run --record`` writes it (``make signoff
+SIGNOFF_ARGS=--record``), from run r07, and later runs' record check compares their main figures
+with it.
+
 .. list-table::
    :header-rows: 1
 
@@ -79,3 +83,13 @@ and the built tree after it. Routed runs are timed on the extracted parasitics.
      - 0
      - 81,313
      - 11,209.8 (routed, taps included)
+   * - `r07 <r07_make_signoff.rst>`_
+     - dbb3c37
+     - GDS after the ECO, by make signoff; whole sign-off run
+     - +20.1
+     - 0
+     - -0.4
+     - 0
+     - 0
+     - 83,039
+     - 11,390.5 (routed, taps included)

@@ -9,43 +9,41 @@ frame leaves the same way on cur_*. Six lookup lanes read 24 single-port SRAM ba
 (fakeram7_128x64) every cycle of active video. The block is implemented flat in ASAP7 with the
 project's own Yosys and OpenROAD scripts.
 
-The design is **not signed off**. Run r06 took it through every stage to a routed, filled and
-extracted layout with no overflow and no router violation. The ECO stage that was to mend the last
-hold misses on the extracted routes did not converge in its incremental routing and was stopped, so
-the whole `signoff run` judged the layout before the ECO, streamed to GDS. It gave SIGNOFF FAIL
-with 6 checks passed; every other failure but four was a pending row, left from the placed design,
-whose check now passes. signoff/pending now holds only the four checks that fail (slack,
-electrical, rtl, record), each with its figure. The RTL is frozen at commit 03cda05.
+The design is **not signed off**. Run r07 was built by `make signoff` from synthesis to a routed,
+filled and extracted layout after its hold ECO, with no overflow and no router violation, and the
+whole `signoff run` passed 27 checks and failed one item pair: hold at FF misses by 0.4 ps on one
+port input path, in both modes. That item is in signoff/pending with its figure. The RTL is frozen
+at commit 03cda05.
 
-![Routed layout](runs/r06_final.png)
+![Routed layout](runs/r07_final.png)
 
 ## Targets and results
 
-Figures are from run r06 (commit c4b89de) unless another run is named; the sign-off figures are the
-command's own.
+Figures are from run r07 (flow scripts of commit dbb3c37, built by `make signoff`) unless another
+run is named; the sign-off figures are the command's own.
 
 | Target | Specification | Measured | Run or check |
 |---|---|---|---|
-| Clock, setup at SS (0.63 V, 100 C), 5% OCV, 28 ps uncertainty | 0.9259 ns | WNS +28.9 ps at SS (func); +3,568 ps in shift | r06, signoff |
-| Hold at FF and TT, 8 ps uncertainty | met | -8.0 ps at FF on 18 endpoints, -1.3 ps at TT on 1, in both modes (before the ECO); listed in signoff/pending | r06, signoff |
-| Banks clocked before their lane's registers | about 30 ps | 22.8 to 41.7 ps at FF after the tree | r06, flow/cts.tcl report |
-| Clock-pin slew | at most 60 ps at TT | 58.4 ps | r06, signoff |
-| Port registers' clock arrival | within 5% or 30 ps of the mean | 25.3 ps from the mean at the worst port | r06, signoff |
+| Clock, setup at SS (0.63 V, 100 C), 5% OCV, 28 ps uncertainty | 0.9259 ns | WNS +20.1 ps at SS (func); +3,582 ps in shift | r07, signoff |
+| Hold at FF and TT, 8 ps uncertainty | met | -0.4 ps at FF on 1 endpoint (prev_tdata[2] to u_decomp.port_data[2]_reg), in both modes; +6.4 ps at TT, +7.5 ps at SS; listed in signoff/pending | r07, signoff |
+| Banks clocked before their lane's registers | about 30 ps | 23.9 to 37.1 ps at FF after the tree | r07, flow/cts.tcl report |
+| Clock-pin slew | at most 60 ps at TT | 44.8 ps | r07, signoff |
+| Port registers' clock arrival | within 5% or 30 ps of the mean | 39.5 ps from the mean at SS (at most 46.3), 29.6 at TT, 23.3 at FF | r07, signoff |
 | Throughput | 2 pixels per cycle of active video | 2.0 | bench workload run |
 | Pixel latency | constant | 25 cycles, pin to pin, every beat | bench, every run |
-| Lookup latency, level registers to corner registers | at most 5 cycles | 4 on every lane and bank of the final netlist | r06, scripts/lookup_latency.py |
-| Standard cells | about 50,000 | 78,118 after synthesis, 81,313 routed (taps and fill left out) | r06 |
-| Outline | 1.5:1, long side east-west | 251.586 by 167.670 um die, 1.5005 | r06, scripts/check_floorplan.tcl |
-| Utilization | 50% | 48.1% routed, fill left out | r06, scripts/check_floorplan.tcl |
-| Macro halo | 2 um | clear on all 24 banks | r06, scripts/check_floorplan.tcl |
-| SLVT share | at most 28% of cells | 0.09% (74 cells) | r06, scripts/check_floorplan.tcl |
-| Idle power ratio at TT | at most 15% | 5.3% (1.664 of 31.446 mW), final netlist with its extracted parasitics | r06, scripts/idle_power.py |
-| Static IR drop per rail | at most 3% | 1.14% (8.0 mV), static, supplies ideal at the M9 pins | r06, signoff |
-| Routing | signals on M1 to M7 | no overflow, 0 router violations, 347,902 um of wire, 79 um on M7, none on M8 or M9 | r06, signoff |
-| DRC and LVS | clean | drc: 0 violations in 89 of 442 windows (59,514 markers of rules that stock blocks break, not judged); lvs passes (banks as black boxes) | r06, signoff |
-| Scan | 16 chains, shift at 200 MHz | 16 chains of 726 and 725 flops; a pattern shifts through every chain of the final netlist | r06, scripts/scan_shift.py |
-| No control output unknown after reset (four-state, Icarus) | none | none on the RTL and on the final netlist | r06, scripts/xcheck.py |
-| Sign-off | SIGNOFF PASS in every mode and corner | not signed off: hold, a port buffer on scan_out, the rtl check's register matching and the record fail; see signoff/pending | r06, signoff |
+| Lookup latency, level registers to corner registers | at most 5 cycles | 4 on every lane and bank of the final netlist | r07, scripts/lookup_latency.py |
+| Standard cells | about 50,000 | 78,682 after synthesis, 83,039 routed (taps and fill left out) | r07 |
+| Outline | 1.5:1, long side east-west | 252.180 by 168.210 um die, 1.4992 | r07, scripts/check_floorplan.tcl |
+| Utilization | 50% | 48.3% routed, fill left out | r07, scripts/check_floorplan.tcl |
+| Macro halo | 2 um | clear on all 24 banks | r07, scripts/check_floorplan.tcl |
+| SLVT share | at most 28% of cells | 0.09% (76 cells) | r07, scripts/check_floorplan.tcl |
+| Idle power ratio at TT | at most 15% | 5.3% (1.692 of 31.703 mW), final netlist with its extracted parasitics | r07, scripts/idle_power.py |
+| Static IR drop per rail | at most 3% | 1.08% (7.6 mV), static, supplies ideal at the M9 pins | r07, signoff |
+| Routing | signals on M1 to M7 | no overflow, 0 router violations, 354,277 um of wire, 92 um on M7, none on M1, M8 or M9 | r07, signoff |
+| DRC and LVS | clean | drc: 0 violations in 89 of 442 windows (59,797 markers of rules that stock blocks break, not judged); lvs passes (banks as black boxes) | r07, signoff |
+| Scan | 16 chains, shift at 200 MHz | 16 chains of 726 and 725 flops; a pattern shifts through every chain of the final netlist | r07, scripts/scan_shift.py |
+| No control output unknown after reset (four-state, Icarus) | none | none on the RTL and on the final netlist | r07, scripts/xcheck.py |
+| Sign-off | SIGNOFF PASS in every mode and corner | not signed off: hold at FF, 0.4 ps on one endpoint; see signoff/pending | r07, signoff |
 
 The standard-cell count is well above the plan's estimate of 50,000. The lanes' interpolation and
 gain arithmetic take about 7,500 to 8,000 cells each, against 5,000 planned, and PREFETCH_BLOCKS is
@@ -53,24 +51,29 @@ already at its smallest accepted value (4).
 
 ## Sign-off summary
 
-The whole run of r06 and the project's checks gave:
+`make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` (run r07) wrote build/signoff/summary.txt:
 
-    Sign-off command (run r06, on the layout before its ECO):
-    SIGNOFF FAIL mimas_odc (not signed off): 6 passed; failed: gatesim, equiv, structure, crossings,
-      placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, clocks, sdc,
-      constrained, exceptions; open: rtl, slack, electrical, record; not applicable: lock, frozen,
-      rebuilt, levels, faults
+    Sign-off command:
+    SIGNOFF FAIL mimas_odc (not signed off): 27 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
     Own checks on the final netlist and layout:
     PASS lookup latency 4 cycles (limit 5, designed 4), every lane and bank
-    PASS xcheck gates: no unknown control output in 373 cycles after reset (39 s)
-    PASS scan_shift: 16 chains shifted; lengths 726 x 8, 725 x 8
-    PASS idle power ratio 5.3% (limit 15%), 1.664 of 31.446 mW at TT, with parasitics (436 s)
+    FAIL lookup latency 6 cycles in u_lane_p1_b, over the limit of 5 (designed 4)
+    checks: the fault was caught, as it must be
     check_floorplan: PASS
+    PASS xcheck gates: no unknown control output in 373 cycles after reset (21 s)
+    FAIL xcheck gates_fault: 372 cycles with an unknown control output or valid data: pix_out_valid (29 s)
+    checks: the fault was caught, as it must be
+    PASS scan_shift: 16 chains shifted; lengths 726 726 726 726 726 725 725 725 725 725 725 725 725 725 725 725 (73 s)
+    FAIL scan_shift: chains 9 of 16 failed; lengths 726 726 726 726 726 725 725 725 725 725 725 725 725 725 725 725 (69 s)
+    checks: the fault was caught, as it must be
+    PASS idle power ratio 5.3% (limit 15%), 1.692 of 31.703 mW at TT, with parasitics (389 s)
+    FAIL idle power ratio 69.6% (limit 15%), 25.053 of 36.003 mW at TT, with parasitics (380 s)
+    checks: the fault was caught, as it must be
 
-Each "failed" check but those marked open failed only on a pending row whose check now passes; those
-rows are gone. The run was not made by `make signoff` end to end: the ECO stage was stopped, and the
-layout before it was written out and streamed by hand (see runs/r06_signoff_pass.rst). The lock check
-reads N/A there because that run was made from a second checkout; CI compares the lock.
+Each own check's FAIL line is that check on its scripted bad input, which must fail. The failed
+sign-off item is hold at FF, -0.4 ps on one port input path in both modes; that run had an empty
+pending list, and the item is now listed there with its figure. record reads N/A in a run that
+writes runs/signoff.csv. The whole record is runs/r07_make_signoff.rst.
 
 ## Running
 
@@ -91,9 +94,9 @@ fail it: a turned bank and an SLVT share over 28%). It takes about 25 minutes on
 scan stitching, clock tree, global and detailed routing, fill, the ECO stage on the extracted
 routes, timing reports in both modes, the layout picture, the GDS), then runs the whole
 `signoff run signoff/mimas_odc.toml` and, beside it, the project's own checks on the final netlist
-and routed database (`make -k checks-final`), and writes build/signoff/summary.txt. It has not yet
-run end to end: in r06 its ECO stage was stopped. The stages up to the ECO took about 3 hours on 8
-cores, and detailed routing needs about 28 GB of memory.
+and routed database (`make -k checks-final`), and writes build/signoff/summary.txt. In r07 it took
+about 3 hours 40 minutes on 8 cores to GDS and 28 minutes more for the sign-off run; detailed
+routing, in its stage and in the ECO, needs up to 31 GB of memory.
 `SIGNOFF_ARGS=--record` renews runs/signoff.csv from the run.
 
 Other targets: `make synth`, `make floorplan`, `make place` (with timing reports and the picture in
@@ -145,17 +148,16 @@ Closed: the specification and interface documents, the plan review table, the in
 the reference model, the full-size RTL (frozen at 03cda05), the testbench (ten runs, all passing),
 coverage in CI (100% of lines, 99.3% of branches) and mutants (the check passes with 5 survivors,
 listed in doc/design_review.rst), the constraints of both modes, the 16 scan chains, the clock tree,
-routing with no overflow and no router violation, the ECO stage, the GDS, `make signoff` and the
-project's own checks on the final netlist and layout.
+routing with no overflow and no router violation, the ECO stage, the GDS, `make signoff` end to end
+(run r07, recorded in runs/signoff.csv) and the project's own checks on the final netlist and layout.
 
-Open: hold at FF and TT after extraction (-8.0 ps, 19 endpoints), which the ECO stage did not close
-because its incremental routing did not converge; the scan_out gate standing between the port and
-its buffer; the rtl check's register matching, which the synthesis flow must keep one-to-one with
-the RTL (state machines not recoded, memories not widened); runs/signoff.csv; a `make signoff` run
-end to end. The standard-cell count stays well over the plan's 50,000.
+Open: hold at FF, -0.4 ps on one port input path (prev_tdata[2] to u_decomp.port_data[2]_reg) in
+both modes, which the ECO read at +3.4 ps or more because it reads the SDC, and so picks the port
+budgets' reference register, before the parasitics. The standard-cell count stays well over the
+plan's 50,000.
 
 ## RTL freeze
 
-The RTL is frozen at commit 03cda05 (the last change to rtl/). The first full pass (runs r05 and
-r06) called for no RTL change: what it found lay in the flow. From here an RTL change needs a reason
+The RTL is frozen at commit 03cda05 (the last change to rtl/). The first full pass (runs r05 to
+r07) called for no RTL change: what it found lay in the flow. From here an RTL change needs a reason
 from a report, a review or a failing test.
