@@ -180,3 +180,13 @@ markers in 15 rules that stock blocks break too, not judged); lvs, grid, macros,
 gatesim, equiv, rtl, structure and crossings pass; power 126.7 mW at TT in the active window, of
 which 95.2 mW is the banks' stated figure; static IR drop 1.08% (7.6 mV) with the supplies ideal at
 the M9 pins.
+
+The same ``make signoff NUM_CORES=8`` was then run again, without --record, with the two hold items
+in signoff/pending and runs/signoff.csv from the first run in place. The stages were all up to date,
+so it ran only the sign-off command and the own checks; their figures equal the first run's:
+
+::
+
+    SIGNOFF OPEN mimas_odc (not signed off): 28 passed; open: slack; not applicable: frozen, antenna,
+      rebuilt, levels, faults
+    PASS  record       21 of 21 items passed, 0 s

@@ -11,8 +11,8 @@ project's own Yosys and OpenROAD scripts.
 
 The design is **not signed off**. Run r07 was built by `make signoff` from synthesis to a routed,
 filled and extracted layout after its hold ECO, with no overflow and no router violation, and the
-whole `signoff run` passed 27 checks and failed one item pair: hold at FF misses by 0.4 ps on one
-port input path, in both modes. That item is in signoff/pending with its figure. The RTL is frozen
+whole `signoff run` gives SIGNOFF OPEN: 28 checks pass, and hold at FF misses by 0.4 ps on one
+port input path, in both modes, which is in signoff/pending with its figure. The RTL is frozen
 at commit 03cda05.
 
 ![Routed layout](runs/r07_final.png)
@@ -51,29 +51,32 @@ already at its smallest accepted value (4).
 
 ## Sign-off summary
 
-`make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` (run r07) wrote build/signoff/summary.txt:
+`make signoff NUM_CORES=8` on the layout of run r07, with the pending list below, wrote
+build/signoff/summary.txt:
 
     Sign-off command:
-    SIGNOFF FAIL mimas_odc (not signed off): 27 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN mimas_odc (not signed off): 28 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults
     Own checks on the final netlist and layout:
     PASS lookup latency 4 cycles (limit 5, designed 4), every lane and bank
     FAIL lookup latency 6 cycles in u_lane_p1_b, over the limit of 5 (designed 4)
     checks: the fault was caught, as it must be
     check_floorplan: PASS
-    PASS xcheck gates: no unknown control output in 373 cycles after reset (21 s)
-    FAIL xcheck gates_fault: 372 cycles with an unknown control output or valid data: pix_out_valid (29 s)
+    PASS xcheck gates: no unknown control output in 373 cycles after reset (22 s)
+    FAIL xcheck gates_fault: 372 cycles with an unknown control output or valid data: pix_out_valid (24 s)
     checks: the fault was caught, as it must be
-    PASS scan_shift: 16 chains shifted; lengths 726 726 726 726 726 725 725 725 725 725 725 725 725 725 725 725 (73 s)
-    FAIL scan_shift: chains 9 of 16 failed; lengths 726 726 726 726 726 725 725 725 725 725 725 725 725 725 725 725 (69 s)
+    PASS scan_shift: 16 chains shifted; lengths 726 726 726 726 726 725 725 725 725 725 725 725 725 725 725 725 (81 s)
+    FAIL scan_shift: chains 9 of 16 failed; lengths 726 726 726 726 726 725 725 725 725 725 725 725 725 725 725 725 (91 s)
     checks: the fault was caught, as it must be
-    PASS idle power ratio 5.3% (limit 15%), 1.692 of 31.703 mW at TT, with parasitics (389 s)
-    FAIL idle power ratio 69.6% (limit 15%), 25.053 of 36.003 mW at TT, with parasitics (380 s)
+    PASS idle power ratio 5.3% (limit 15%), 1.692 of 31.703 mW at TT, with parasitics (128 s)
+    FAIL idle power ratio 69.6% (limit 15%), 25.053 of 36.003 mW at TT, with parasitics (102 s)
     checks: the fault was caught, as it must be
 
-Each own check's FAIL line is that check on its scripted bad input, which must fail. The failed
-sign-off item is hold at FF, -0.4 ps on one port input path in both modes; that run had an empty
-pending list, and the item is now listed there with its figure. record reads N/A in a run that
-writes runs/signoff.csv. The whole record is runs/r07_make_signoff.rst.
+Each own check's FAIL line is that check on its scripted bad input, which must fail. The one open
+sign-off item is hold at FF, -0.4 ps on one port input path in both modes, listed in
+signoff/pending with its figure; record compares the run with runs/signoff.csv and passes. The run
+before it, with `SIGNOFF_ARGS=--record` and an empty pending list, read the same figures and SIGNOFF
+FAIL (27 passed; failed: slack; record N/A, since that run wrote runs/signoff.csv). The whole record
+is runs/r07_make_signoff.rst.
 
 ## Running
 
