@@ -92,6 +92,10 @@ nothing, legal macros, every supply pin connected), runs the four-state reset ch
 lookup-latency check on the synthesized netlist, places the design, runs `signoff run --early` on
 the placed database and checks the floorplan (`make check-floorplan`, with two faults that must
 fail it: a turned bank and an SLVT share over 28%). It takes about 25 minutes on 8 cores.
+Once, with a whole sign-off run on the same machine beside it, `make ci` stopped in the mutants check
+with "Text file busy" from the sign-off command's own bench runner (its test script could not be
+started); the same commit, run again alone, passed. That failure lies in the command, not in the
+project, and is not worked round here.
 
 `make signoff` rebuilds the block from a clean checkout to GDS (synthesis, floorplan, placement,
 scan stitching, clock tree, global and detailed routing, fill, the ECO stage on the extracted
