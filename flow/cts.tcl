@@ -449,11 +449,12 @@ puts [read [open $report_dir/4_cts_tree.txt]]
 # Time the ports against the registers' mean arrival, now that the tree is built
 # scan_en is left free, so that the shift paths from each QN to the next SI get hold repair too; its own
 # paths to the scan flops and gates are left out, since it changes only between shift and capture.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
-estimate_parasitics -placement
+puts "cts: port budgets count from [budget_reference]"
 
 # Report the worst slack at each corner, and hold at the banks' inputs at FF
 set bank_inputs [get_pins -of_objects [get_cells -filter "ref_name == $sram_master"] -filter "direction == input"]

@@ -17,19 +17,24 @@ read_db $source_db.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Time both modes' hold in one session
-# scan_en is left free, so that each QN to the next SI is timed as in shift mode; its own paths to the
-# scan flops and gates are left out, since it changes only between shift and capture. Hold does not
-# depend on the period, and both modes have the same hold uncertainty.
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
+# Read the extracted parasitics for each corner
 source $platform_dir/setRC.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 foreach corner $corners {
   read_spef -corner $corner $source_db.spef
 }
+
+# Time both modes' hold in one session
+# The SDC is read after the parasitics, since it picks the register that the port budgets count from
+# by the registers' clock arrival when it is read, as sign-off does. scan_en is left free, so that each
+# QN to the next SI is timed as in shift mode; its own paths to the scan flops and gates are left out,
+# since it changes only between shift and capture. Hold does not depend on the period, and both modes
+# have the same hold uncertainty.
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+puts "eco: port budgets count from [budget_reference]"
 
 # Slack at one pin and corner, in ps
 proc pin_slack {pin corner side} {

@@ -34,17 +34,20 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the core for the target utilization after scan, the tree and repair
+# Project the utilization after scan, the tree and repair on the fixed core
 set allowance [expr {$scan_area + $tree_and_repair_allowance * $cell_area}]
-set core_area [expr {($cell_area + $allowance + $sram_area) / $target_utilization}]
+set projected [expr {($cell_area + $allowance + $sram_area) / ($core_width * $core_height)}]
 puts [format "floorplan: cells %.1f um2, SRAMs %.1f um2, allowance %.1f um2 (scan %.1f, tree and repair %.0f%%)" \
   $cell_area $sram_area $allowance $scan_area [expr {100 * $tree_and_repair_allowance}]]
-set core_width [expr {$site_width * round(sqrt($core_area * $aspect_ratio) / $site_width)}]
 set die_width [expr {$core_width + 2 * $core_margin}]
-set core_height [expr {$row_height * round(($die_width / $aspect_ratio - 2 * $core_margin) / $row_height)}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um, aspect %.4f" \
-  $core_width $core_height $die_width $die_height [expr {$die_width / $die_height}]]
+puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um, %.1f um2, aspect %.4f" \
+  $core_width $core_height $die_width $die_height [expr {$die_width * $die_height}] [expr {$die_width / $die_height}]]
+puts [format "floorplan: projected utilization %.1f%% (target %.0f%%)" [expr {100 * $projected}] [expr {100 * $target_utilization}]]
+if {$projected > $max_projected_utilization} {
+  error [format "floorplan: the netlist does not fit the outline, projected utilization %.1f%% is over %.0f%%" \
+    [expr {100 * $projected}] [expr {100 * $max_projected_utilization}]]
+}
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin \

@@ -13,12 +13,6 @@ foreach corner {SS FF} {
 read_db $out_dir/4_cts.odb
 set block [ord::get_db_block]
 
-# scan_en is left free, so that the shift paths from each QN to the next SI get hold repair too; its own
-# paths to the scan flops and gates are left out, since it changes only between shift and capture.
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
 source $platform_dir/setRC.tcl
 set_dont_use $repair_dont_use
 if {[llength [get_nets -quiet scan_tie_low]]} {
@@ -78,8 +72,19 @@ file mkdir $report_dir
 pin_access
 global_route -congestion_report_file $report_dir/5_global_route_congestion.rpt -verbose
 
-# Report slack on the routes' parasitics
+# Read the functional constraints on the routes' parasitics
+# The port budgets count from the registers' mean clock arrival, which the SDC measures when it is
+# read, so it is read once the parasitics are estimated. scan_en is left free, so that the shift paths
+# from each QN to the next SI get hold repair too; its own paths to the scan flops and gates are left
+# out, since it changes only between shift and capture.
 estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+puts "global_route: port budgets count from [budget_reference]"
+
+# Report slack on the routes' parasitics
 proc report_slack {label} {
   set figures {}
   foreach {corner side} {SS max SS min FF min} {

@@ -6,7 +6,7 @@ set corner $::env(CORNER)
 set mode $::env(MODE)
 set_thread_count $::env(NUM_CORES)
 
-# Read the corner's libraries, the layout and the mode's constraints
+# Read the corner's libraries and the layout
 foreach library [corner_libraries $corner] {
   read_liberty $library
 }
@@ -15,7 +15,6 @@ set clock_tree [expr {[info exists ::env(CLOCK_TREE)] && $::env(CLOCK_TREE)}]
 if {$clock_tree} {
   set ::clock_tree_built 1
 }
-read_sdc constraints/$mode.sdc
 source $platform_dir/setRC.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
@@ -30,6 +29,10 @@ if {$parasitics in {placement global_routing}} {
 } else {
   read_spef $parasitics
 }
+
+# Read the mode's constraints on those parasitics, since the port budgets count from the registers'
+# mean clock arrival as the SDC measures it when read
+read_sdc constraints/$mode.sdc
 
 # Report setup at the slow corner and hold at the fast one
 set name [file rootname [file tail $database]]_${mode}_$corner
@@ -57,6 +60,7 @@ puts $summary [format "worst_setup_slack_ps %.1f" [sta::time_sta_ui [sta::worst_
 puts $summary [format "setup_tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 puts $summary [format "worst_hold_slack_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 puts $summary [format "hold_tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+puts $summary "budget_reference [budget_reference]"
 set macro_inputs [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == $sram_master"] -filter "direction == input"]
 # In shift mode OpenSTA passes no clock through a clock gate whose test enable is held at 1, so the
 # banks have no timed path there: the line then says so, and sign-off times them.

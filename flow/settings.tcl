@@ -48,11 +48,16 @@ set abc_driver_cell BUFx2_ASAP7_75t_L
 set abc_load_ff 3.898
 
 # Floorplan
+# The outline is fixed: a core of 4,558 sites by 605 rows (246.132 by 163.350 um) for 50% utilization
+# by the routed area at RTL freeze, inside a 1.5:1 die of 248.292 by 165.510 um (41,094.8 um2).
 set target_utilization 0.50
 set aspect_ratio 1.5
+set core_width 246.132
+set core_height 163.350
+set core_margin 1.08
 # Clock tree, repair and hold buffers, over the synthesized cell area; scan flops are added exactly
 set tree_and_repair_allowance 0.15
-set core_margin 1.08
+set max_projected_utilization 0.60
 set site_name asap7sc7p5t
 set row_height 0.270
 set site_width 0.054
@@ -120,3 +125,11 @@ set clock_layers {M4 M7}
 
 # Placement
 set place_density 0.60
+
+# Name the register that the port budgets count from, as the last read SDC chose it
+proc budget_reference {} {
+  if {![array exists ::clock_arrival::chosen]} {
+    return "none"
+  }
+  return [join [lmap key [lsort [array names ::clock_arrival::chosen]] {lindex [split $key ,] 1}] " "]
+}

@@ -61,3 +61,16 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_pixels_per_cycle"
 min = 2.0
+
+# Outline at 50% utilization, 1.5:1 with the long side east-west. Standard cells with taps
+# (11,390.5 um2) and the 24 banks (8,667.6 um2) of the routed layout at RTL freeze need a
+# 40,116 um2 core, 246.1 by 163.4 um, inside a die of 248.3 by 165.5 um.
+[[goal]]
+figure = "die_area_um2"
+max = 41100
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.48
+max = 1.52
