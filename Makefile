@@ -94,7 +94,7 @@ define run_stage
 	echo "flow: $(1) done in $$seconds s"
 endef
 
-.PHONY: synth floorplan global-place place reports scan cts global-route route finish eco gds signoff checks-final final-latency final-floorplan final-xcheck final-shift final-power ci-flow check-floorplan check-floorplan-fault check-floorplan-slvt-fault clean-flow ci cases function early checks
+.PHONY: synth floorplan global-place place reports scan cts global-route route finish eco gds signoff checks-final final-latency final-floorplan final-xcheck final-shift final-power ci-flow check-floorplan check-floorplan-fault check-floorplan-slvt-fault check-floorplan-chain-fault check-floorplan-layer-fault clean-flow ci cases function early checks
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
@@ -202,23 +202,24 @@ ci-flow: $(QUICK_PLACE_STAMP)
 	  grep '^verify:' $(LOG_DIR)/verify_$$mode.log; \
 	done
 
-# Floorplan and scan targets on the placed design
-check-floorplan: $(PLACE_STAMP)
-	$(STAGE_ENV) DATABASE=$(OUT_DIR)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+# Floorplan, scan and layer targets on the placed design with its stitched chains
+FLOORPLAN_CHECK := $(STAGE_ENV) CHAIN_TABLE=$(OUT_DIR)/3_scan_chains.tsv
+check-floorplan: $(SCAN_STAMP)
+	$(FLOORPLAN_CHECK) DATABASE=$(SCAN_DATABASE) $(OPENROAD) scripts/check_floorplan.tcl
 
 # The same check on a copy with one west bank turned to R0: it must fail on that bank
-check-floorplan-fault: $(PLACE_STAMP)
+check-floorplan-fault: $(SCAN_STAMP)
 	@mkdir -p $(OUT_DIR)/fault
-	@printf '%s\n' 'read_db $(OUT_DIR)/3_place.odb' \
+	@printf '%s\n' 'read_db $(SCAN_DATABASE)' \
 	  'foreach inst [[ord::get_db_block] getInsts] {' \
 	  '  if {[[$$inst getMaster] isBlock] && [$$inst getOrient] eq "MY"} break' \
 	  '}' \
 	  '$$inst setPlacementStatus PLACED' \
 	  '$$inst setOrient R0' \
 	  'puts "fault: [$$inst getName] turned from MY to R0"' \
-	  'write_db $(OUT_DIR)/fault/3_place_turned.odb' > $(OUT_DIR)/fault/turn_bank.tcl
+	  'write_db $(OUT_DIR)/fault/3_scan_turned.odb' > $(OUT_DIR)/fault/turn_bank.tcl
 	$(OPENROAD) $(OUT_DIR)/fault/turn_bank.tcl
-	@if $(STAGE_ENV) DATABASE=$(OUT_DIR)/fault/3_place_turned.odb $(OPENROAD) scripts/check_floorplan.tcl \
+	@if $(FLOORPLAN_CHECK) DATABASE=$(OUT_DIR)/fault/3_scan_turned.odb $(OPENROAD) scripts/check_floorplan.tcl \
 	    > $(OUT_DIR)/fault/check_floorplan.log 2>&1; then \
 	  cat $(OUT_DIR)/fault/check_floorplan.log; \
 	  echo "check-floorplan-fault: FAIL, the check passed a turned bank"; exit 1; \
@@ -231,10 +232,10 @@ check-floorplan-fault: $(PLACE_STAMP)
 	fi
 
 # The same check on a copy with 30% of the standard cells swapped to SLVT: it must fail on the share
-check-floorplan-slvt-fault: $(PLACE_STAMP)
+check-floorplan-slvt-fault: $(SCAN_STAMP)
 	@mkdir -p $(OUT_DIR)/fault
-	$(STAGE_ENV) DATABASE=$(OUT_DIR)/3_place.odb FAULT_DATABASE=$(OUT_DIR)/fault/3_place_slvt.odb $(OPENROAD) scripts/slvt_fault.tcl
-	@if $(STAGE_ENV) DATABASE=$(OUT_DIR)/fault/3_place_slvt.odb $(OPENROAD) scripts/check_floorplan.tcl \
+	$(STAGE_ENV) DATABASE=$(SCAN_DATABASE) FAULT_DATABASE=$(OUT_DIR)/fault/3_scan_slvt.odb $(OPENROAD) scripts/slvt_fault.tcl
+	@if $(FLOORPLAN_CHECK) DATABASE=$(OUT_DIR)/fault/3_scan_slvt.odb $(OPENROAD) scripts/check_floorplan.tcl \
 	    > $(OUT_DIR)/fault/check_floorplan_slvt.log 2>&1; then \
 	  cat $(OUT_DIR)/fault/check_floorplan_slvt.log; \
 	  echo "check-floorplan-slvt-fault: FAIL, the check passed an SLVT share over its limit"; exit 1; \
@@ -245,6 +246,35 @@ check-floorplan-slvt-fault: $(PLACE_STAMP)
 	else \
 	  echo "check-floorplan-slvt-fault: FAIL, the check failed without naming the SLVT share"; exit 1; \
 	fi
+
+# Run the check on a fault and require it to fail naming each pattern: $(1) settings and database,
+# $(2) log, $(3) target, $(4) patterns separated by |
+floorplan_fault = if $(FLOORPLAN_CHECK) $(1) $(OPENROAD) scripts/check_floorplan.tcl > $(2) 2>&1; then \
+	  cat $(2); echo "$(3): FAIL, the check passed the fault, see $(2)"; exit 1; \
+	fi; \
+	grep '^check_floorplan: ' $(2) | grep -v -e ', farthest pin' -e ' channel ' -e '^check_floorplan: chain .* flops, '; \
+	IFS='|' read -ra patterns <<< '$(4)'; \
+	for pattern in "$${patterns[@]}"; do \
+	  grep -q -e "$$pattern" $(2) || { echo "$(3): FAIL, the check failed without naming $$pattern, see $(2)"; exit 1; }; \
+	done
+
+# The same check on a copy where flop 300 of chain 5 takes its scan input from chain 4: it must fail on chain 5
+check-floorplan-chain-fault: $(SCAN_STAMP)
+	@mkdir -p $(OUT_DIR)/fault
+	$(STAGE_ENV) DATABASE=$(SCAN_DATABASE) FAULT_DATABASE=$(OUT_DIR)/fault/3_scan_chain.odb FAULTS=chain \
+	  CHAIN_TABLE=$(OUT_DIR)/3_scan_chains.tsv $(OPENROAD) scripts/floorplan_fault.tcl
+	@$(call floorplan_fault,DATABASE=$(OUT_DIR)/fault/3_scan_chain.odb,$(OUT_DIR)/fault/check_floorplan_chain.log,check-floorplan-chain-fault,^check_floorplan: chain 5 runs into flop .* of chain 4$$)
+	@echo "check-floorplan-chain-fault: PASS, the check failed on chain 5"
+
+# The same check with a copy of the settings that routes signals up to M8, on a copy without the
+# M8 stripes of VSS: it must fail on both
+check-floorplan-layer-fault: $(SCAN_STAMP)
+	@mkdir -p $(OUT_DIR)/fault
+	sed 's/^set signal_layers .*/set signal_layers {M2 M8}/' flow/settings.tcl > $(OUT_DIR)/fault/settings_m8.tcl
+	@grep -q '^set signal_layers {M2 M8}$$' $(OUT_DIR)/fault/settings_m8.tcl || { echo "check-floorplan-layer-fault: no signal_layers in flow/settings.tcl"; exit 1; }
+	$(STAGE_ENV) DATABASE=$(SCAN_DATABASE) FAULT_DATABASE=$(OUT_DIR)/fault/3_scan_mesh.odb FAULTS=mesh $(OPENROAD) scripts/floorplan_fault.tcl
+	@$(call floorplan_fault,SETTINGS=$(OUT_DIR)/fault/settings_m8.tcl DATABASE=$(OUT_DIR)/fault/3_scan_mesh.odb,$(OUT_DIR)/fault/check_floorplan_layer.log,check-floorplan-layer-fault,signal routing layer M8 in the flow settings is outside M1 to M7|supply VSS has no stripe on M8)
+	@echo "check-floorplan-layer-fault: PASS, the check failed on the M8 signal layer and on the missing VSS stripes"
 
 # Test cases: regenerate them and require the committed files to match
 cases:
@@ -283,8 +313,16 @@ final-latency: $(ECO_STAMP)
 	python3 scripts/lookup_latency.py --work $(FINAL_CHECKS)/latency $(OUT_DIR)/final.v
 	@$(call expect_fail,python3 scripts/lookup_latency.py --fault --work $(FINAL_CHECKS)/latency $(OUT_DIR)/final.v,$(FINAL_CHECKS)/latency_fault.log)
 
+# The floorplan check on the routed database, then on a copy where chain 5 is broken, chain 9 lost
+# its scan_mode gate and a signal net has wire on M8: it must fail on each
 final-floorplan: $(ECO_STAMP)
-	$(STAGE_ENV) DATABASE=$(OUT_DIR)/final.odb $(OPENROAD) scripts/check_floorplan.tcl
+	@mkdir -p $(FINAL_CHECKS)
+	$(FLOORPLAN_CHECK) DATABASE=$(OUT_DIR)/final.odb ROUTED=1 $(OPENROAD) scripts/check_floorplan.tcl
+	$(STAGE_ENV) DATABASE=$(OUT_DIR)/final.odb FAULT_DATABASE=$(FINAL_CHECKS)/final_fault.odb FAULTS="chain gate wire" \
+	  CHAIN_TABLE=$(OUT_DIR)/3_scan_chains.tsv $(OPENROAD) scripts/floorplan_fault.tcl
+	@$(call floorplan_fault,DATABASE=$(FINAL_CHECKS)/final_fault.odb ROUTED=1,$(FINAL_CHECKS)/floorplan_fault.log,final-floorplan,^check_floorplan: chain 5 runs into flop .* of chain 4$$|chain 9 reaches scan_out\[9\] without the gate|signal net scan_out\[0\] has wiring on M8)
+	@rm -f $(FINAL_CHECKS)/final_fault.odb
+	@echo "checks: the fault was caught, as it must be"
 
 final-xcheck: $(ECO_STAMP)
 	@mkdir -p $(FINAL_CHECKS)
@@ -331,12 +369,15 @@ ci:
 	$(MAKE) --no-print-directory ci-flow
 	@echo "ci: reset and lookup-latency checks"
 	$(MAKE) --no-print-directory checks
-	@echo "ci: placement, early sign-off and floorplan checks"
+	@echo "ci: placement, early sign-off, scan stitching and floorplan checks"
 	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory scan
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory check-floorplan-fault
 	$(MAKE) --no-print-directory check-floorplan-slvt-fault
-	@echo "ci: 9 passed, 0 failed"
+	$(MAKE) --no-print-directory check-floorplan-chain-fault
+	$(MAKE) --no-print-directory check-floorplan-layer-fault
+	@echo "ci: 12 passed, 0 failed"
 
 clean-flow:
 	rm -rf $(OUT_DIR)/stamps $(OUT_DIR)/logs $(OUT_DIR)/reports $(OUT_DIR)/fault $(OUT_DIR)/*.odb $(OUT_DIR)/*.def $(OUT_DIR)/1_synth* \

@@ -1,5 +1,8 @@
 # Floorplan and scan check
-source flow/settings.tcl
+
+# Read the flow settings, or the copy named in SETTINGS
+set settings [expr {[info exists ::env(SETTINGS)] ? $::env(SETTINGS) : "flow/settings.tcl"}]
+source $settings
 set database $::env(DATABASE)
 set violations 0
 
@@ -9,7 +12,7 @@ proc violation {message} {
   incr violations
 }
 
-puts "check_floorplan: reading $database"
+puts "check_floorplan: reading $database with the settings of $settings"
 read_db $database
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -233,43 +236,235 @@ foreach bterm [$block getBTerms] {
 }
 puts "check_floorplan: $pins signal pins checked"
 
-# Check the flow's routing layers: signals on M1 to M7
+# Check the flow's routing layers against M1 to M7
+# Each setting is a range of two layers, lowest first, as set_routing_layers takes it.
+set signal_range {M1 M2 M3 M4 M5 M6 M7}
 foreach {use layers} [list signal $signal_layers clock $clock_layers] {
+  set outside 0
   foreach layer $layers {
-    if {![regexp {^M([1-7])$} $layer]} {
+    if {$layer ni $signal_range} {
       violation "$use routing layer $layer in the flow settings is outside M1 to M7"
+      incr outside
     }
+  }
+  if {!$outside && ([llength $layers] != 2
+      || [lsearch $signal_range [lindex $layers 0]] > [lsearch $signal_range [lindex $layers 1]])} {
+    violation "$use routing layers {$layers} in the flow settings are not a range from low to high"
   }
 }
 foreach layer [list $pin_layer_horizontal $pin_layer_vertical] {
-  if {![regexp {^M([1-7])$} $layer]} {
+  if {$layer ni $signal_range} {
     violation "pin layer $layer in the flow settings is outside M1 to M7"
   }
 }
+puts "check_floorplan: settings route signals on [join $signal_layers { to }], clocks on [join $clock_layers { to }],\
+  pins on $pin_layer_horizontal and $pin_layer_vertical, supply pins on $supply_pin_layer"
 
-# Check that the supply pins are on M9
-foreach net {VDD VSS} {
-  set bterm [$block findBTerm $net]
-  if {$bterm eq "NULL" || ![llength [$bterm getBPins]]} {
-    violation "supply $net has no pin"
-    continue
-  }
-  foreach bpin [$bterm getBPins] {
-    foreach box [$bpin getBoxes] {
-      if {[[$box getTechLayer] getName] ne $supply_pin_layer} {
-        violation "supply pin $net has a shape on [[$box getTechLayer] getName]"
+# Check the supply pins on M9 and the mesh on M8 and M9
+# Each rail's stripes on a mesh layer must reach across 80% of the core both ways.
+set supply_layer M9
+set mesh_layers {M8 M9}
+if {$supply_pin_layer ne $supply_layer} {
+  violation "supply pin layer $supply_pin_layer in the flow settings is not $supply_layer"
+}
+foreach name {VDD VSS} {
+  set bterm [$block findBTerm $name]
+  set shapes 0
+  if {$bterm ne "NULL"} {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        incr shapes
+        if {[[$box getTechLayer] getName] ne $supply_layer} {
+          violation "supply pin $name has a shape on [[$box getTechLayer] getName]"
+        }
       }
     }
   }
+  if {!$shapes} {
+    violation "supply $name has no pin"
+  }
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    violation "supply net $name is missing"
+    continue
+  }
+  set stripes [dict create]
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} continue
+      set layer [[$box getTechLayer] getName]
+      if {$layer ni $mesh_layers} continue
+      if {![dict exists $stripes $layer]} {
+        dict set stripes $layer [list 0 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+      lassign [dict get $stripes $layer] count x0 y0 x1 y1
+      dict set stripes $layer [list [incr count] [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+        [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+    }
+  }
+  set mesh {}
+  foreach layer $mesh_layers {
+    if {![dict exists $stripes $layer]} {
+      violation "supply $name has no stripe on $layer"
+      continue
+    }
+    lassign [dict get $stripes $layer] count x0 y0 x1 y1
+    set across [expr {100.0 * (min($x1, [$core xMax]) - max($x0, [$core xMin])) / [$core dx]}]
+    set up [expr {100.0 * (min($y1, [$core yMax]) - max($y0, [$core yMin])) / [$core dy]}]
+    lappend mesh [format "%d stripes on %s over %.0f%% x %.0f%% of the core" $count $layer $across $up]
+    if {$across < 80.0 || $up < 80.0} {
+      violation [format "the %s stripes of %s reach over only %.0f%% x %.0f%% of the core" $layer $name $across $up]
+    }
+  }
+  puts "check_floorplan: $name has $shapes pin shapes, mesh [join $mesh {, }]"
 }
 
-# Check that every flop is a scan flop
+# Check that signal wires stay on M1 to M7
+# A via counts on both its layers, so a via up to M8 counts as wiring on M8.
+set tech [[ord::get_db] getTech]
+set path_iterator [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set layer_nets [dict create]
+foreach layer [$tech getLayers] {
+  if {[$layer getType] eq "ROUTING"} {
+    dict set layer_nets [$layer getName] 0
+  }
+}
+set routed 0
+set unrouted 0
+set stray_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set segments {}
+  set vias {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        lappend vias [[$via getTopLayer] getName] [[$via getBottomLayer] getName]
+      } else {
+        lappend segments [[$box getTechLayer] getName]
+      }
+    }
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr unrouted
+    }
+  } else {
+    incr routed
+    $path_iterator begin $wire
+    while {[$path_iterator getNextPath $path]} {
+      while {[$path_iterator getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          lappend vias [[$via getTopLayer] getName] [[$via getBottomLayer] getName]
+        } else {
+          lappend segments [[$shape getTechLayer] getName]
+        }
+      }
+    }
+  }
+  foreach layer [lsort -unique $segments] {
+    dict incr layer_nets $layer
+  }
+  set outside {}
+  foreach layer [lsort -unique [concat $segments $vias]] {
+    if {$layer ni $signal_range} {
+      lappend outside $layer
+    }
+  }
+  if {[llength $outside] && [incr stray_nets] <= 10} {
+    violation "signal net [$net getName] has wiring on [join $outside { and }]"
+  }
+}
+if {$stray_nets > 10} {
+  violation "[expr {$stray_nets - 10}] more signal nets have wiring outside M1 to M7"
+}
+set routed_required [expr {[info exists ::env(ROUTED)] && $::env(ROUTED)}]
+if {$routed} {
+  puts "check_floorplan: $routed signal nets routed, $unrouted with two or more pins unrouted"
+  puts "check_floorplan: signal nets with wire on each layer: [join [lmap {layer count} $layer_nets {list $layer $count}] {, }]"
+} else {
+  puts "check_floorplan: no signal wires in this database, so their layers were not checked"
+}
+if {$routed_required && (!$routed || $unrouted)} {
+  violation "the database is not routed, $unrouted signal nets with two or more pins have no wire"
+}
+
+# Trace a net back through buffers and inverters to its port or its first other driver
+# Returns {port name inverters buffers}, {cell output_pin inverters buffers} or {none net_name ...}.
+proc trace_back {net} {
+  set inverters 0
+  set buffers 0
+  for {set step 0} {$step < 64} {incr step} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        break
+      }
+    }
+    if {$driver eq {}} {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+          return [list port [$bterm getName] $inverters $buffers]
+        }
+      }
+      return [list none "undriven net [$net getName]" $inverters $buffers]
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName] -> kind]} {
+      return [list cell $driver $inverters $buffers]
+    }
+    if {$kind eq "INV"} {
+      incr inverters
+    } else {
+      incr buffers
+    }
+    set net NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net eq "NULL"} {
+      return [list none "unconnected input of [$inst getName]" $inverters $buffers]
+    }
+  }
+  return [list none "a string of $step buffers" $inverters $buffers]
+}
+
+# Check that every flop is a scan flop on scan_en
 set scan_flops 0
 set plain_flops 0
+set scan_enable_sources [dict create]
+set enable_misses 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match SDF* $master]} {
     incr scan_flops
+    set net [[$inst findITerm SE] getNet]
+    if {$net eq "NULL"} {
+      set source "nothing"
+    } else {
+      if {![dict exists $scan_enable_sources $net]} {
+        dict set scan_enable_sources $net [lrange [trace_back $net] 0 1]
+      }
+      set source [dict get $scan_enable_sources $net]
+    }
+    if {$source ne {port scan_en} && [incr enable_misses] <= 10} {
+      violation "scan flop [$inst getName] has SE on [lindex $source end], not on scan_en"
+    }
   } elseif {[string match DFF* $master]} {
     if {[incr plain_flops] <= 10} {
       violation "flop [$inst getName] ($master) is not a scan flop"
@@ -279,7 +474,148 @@ foreach inst [$block getInsts] {
 if {$plain_flops > 10} {
   violation "[expr {$plain_flops - 10}] more flops are not scan flops"
 }
+if {$enable_misses > 10} {
+  violation "[expr {$enable_misses - 10}] more scan flops have SE off scan_en"
+}
 puts "check_floorplan: $scan_flops scan flops, $plain_flops plain flops"
+
+# Trace each chain back from scan_out to scan_in
+# Buffers, inverters and one AND gate with scan_mode at the chain's end may stand between the flops.
+# Global routing adds that gate, so every chain of a routed database must have it.
+set chain_count 16
+set chain_of [dict create]
+set chain_orders [dict create]
+set lengths {}
+set gated_chains 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set scan_in "scan_in\[$chain\]"
+  set scan_out "scan_out\[$chain\]"
+  if {[$block findBTerm $scan_in] eq "NULL" || [$block findBTerm $scan_out] eq "NULL"} {
+    violation "chain $chain has no $scan_in or $scan_out port"
+    continue
+  }
+  set net [[$block findBTerm $scan_out] getNet]
+  set flops {}
+  set inverters 0
+  set buffers 0
+  set gated 0
+  set start {}
+  while {1} {
+    lassign [trace_back $net] kind found inverted buffered
+    incr inverters $inverted
+    incr buffers $buffered
+    if {$kind eq "port"} {
+      set start $found
+      break
+    }
+    if {$kind ne "cell"} {
+      violation "chain $chain breaks at $found after [llength $flops] flops from its end"
+      break
+    }
+    set inst [$found getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master]} {
+      set name [$inst getName]
+      if {[dict exists $chain_of $name]} {
+        violation "chain $chain runs into flop $name of chain [dict get $chain_of $name]"
+        break
+      }
+      dict set chain_of $name $chain
+      set flops [linsert $flops 0 $name]
+      set net [[$inst findITerm SI] getNet]
+      if {$net eq "NULL"} {
+        violation "chain $chain ends at flop $name, whose SI is unconnected"
+        break
+      }
+      continue
+    }
+    set next {}
+    if {[string match AND2* $master] && ![llength $flops] && !$gated} {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        if {[lrange [trace_back [$iterm getNet]] 0 1] eq {port scan_mode}} {
+          set gated 1
+        } else {
+          set next [$iterm getNet]
+        }
+      }
+    }
+    if {!$gated || $next eq {}} {
+      violation "chain $chain passes through [$inst getName] ($master) [llength $flops] flops from its end"
+      break
+    }
+    set net $next
+  }
+  incr gated_chains $gated
+  set length [llength $flops]
+  if {$start eq {}} continue
+  if {$start ne $scan_in} {
+    violation "chain $chain starts at $start, planned $scan_in"
+    continue
+  }
+  if {$inverters % 2} {
+    violation "chain $chain passes through an odd number of inverters ($inverters), which turns its polarity"
+  }
+  if {$routed_required && !$gated} {
+    violation "chain $chain reaches $scan_out without the gate on scan_mode"
+  }
+  lappend lengths $length
+  puts [format "check_floorplan: chain %2d  %d flops, %s, %d buffers and %d inverters, %s" $chain $length \
+    [expr {$length % 2 ? "inverting" : "non-inverting"}] $buffers $inverters [expr {$gated ? "gated by scan_mode" : "not gated"}]]
+  dict set chain_orders $chain $flops
+}
+
+# Check the chain lengths and that every scan flop lies in one chain
+if {[llength $lengths]} {
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  set longest [tcl::mathfunc::max {*}$lengths]
+  puts "check_floorplan: [llength $lengths] chains traced, $shortest to $longest flops, [dict size $chain_of] of $scan_flops scan flops"
+  if {$longest - $shortest > 1} {
+    violation "chain lengths run from $shortest to $longest flops, more than one flop apart"
+  }
+}
+if {[llength $lengths] != $chain_count} {
+  violation "[llength $lengths] of $chain_count chains traced from scan_in to scan_out"
+}
+foreach pattern {scan_in* scan_out*} {
+  set ports [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] $pattern]]
+  if {$ports != $chain_count} {
+    violation "found $ports $pattern ports, planned $chain_count"
+  }
+}
+set missing [expr {$scan_flops - [dict size $chain_of]}]
+if {$missing} {
+  violation "$missing scan flops lie in no chain"
+}
+if {$gated_chains != 0 && $gated_chains != $chain_count} {
+  violation "$gated_chains of $chain_count scan_out ports are gated by scan_mode"
+}
+
+# Compare the chains with the scan stage's table
+if {[info exists ::env(CHAIN_TABLE)]} {
+  set table $::env(CHAIN_TABLE)
+  if {![file exists $table]} {
+    violation "chain table $table is missing"
+  } else {
+    set listed [dict create]
+    set handle [open $table]
+    gets $handle
+    while {[gets $handle line] >= 0} {
+      lassign [split $line \t] chain position name
+      dict lappend listed $chain $name
+    }
+    close $handle
+    set matching 0
+    dict for {chain flops} $chain_orders {
+      if {![dict exists $listed $chain] || [dict get $listed $chain] ne $flops} {
+        violation "chain $chain differs from its order in $table"
+      } else {
+        incr matching
+      }
+    }
+    puts "check_floorplan: $matching traced chains as listed in $table"
+  }
+}
 
 if {$violations} {
   puts "check_floorplan: FAIL, $violations violations"
