@@ -87,7 +87,7 @@ Scan
 ====
 
 The block has 16 scan chains between scan_in[15:0] and scan_out[15:0]. ASAP7 scan flops have only an
-inverted output. Chains 0 to 7 hold 726 flops and pass their data unchanged, and chains 8 to 15 hold
+inverted output. Chains 0 to 4 hold 726 flops and pass their data unchanged, and chains 5 to 15 hold
 725 and invert it. The flow writes the order of every chain to build/flow/3_scan_chains.tsv. Each
 scan_out is gated by scan_mode and stays low while scan_mode is low. In scan_mode the synchronized
 reset is held off, and scan_en opens every clock gate. Hold both low in functional operation.
