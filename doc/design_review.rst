@@ -175,13 +175,42 @@ R12
 Mutant survivors
 ================
 
-The mutant check passes. Five mutants survive, and none can be seen at the ports within a short
-run:
+The mutant check passes. Of the mutants it draws, five survived the testbench alone. Three of them
+hold a clock gate open, which no port shows, and the clock gate testbench (the specification,
+section Verification) now catches them by the rules in section Clock gates. Two remain.
 
-- u_input.th1[5] inverted. The mutated register feeds its own hold path, so the bit toggles every
-  cycle after a load, and the band unit samples it every 16 cycles at a fixed phase, when it has
-  its true value. A constant flip of any threshold bit is caught by the band run.
-- u_band.interval_count[12] stuck at 1 in the saturation compare. It shows only when the interval
-  counter reaches 2\ :sup:`25` - 4,097 cycles, far beyond a bench run.
-- Three clock-gate enables held open (u_comp.u_packer.busy, u_decomp.beat_busy, u_comp.slots_busy).
-  A gate that stays open changes power only, which the ports do not show.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Mutant
+     - Status
+     - Test that catches it, or why none can
+   * - u_comp.u_packer.busy: held_valid | (residue_parts != 0) | write_valid stuck at 1, which holds
+       the compressor's gate open
+     - Caught
+     - Clock gate testbench, run workload: the compressor's gate passes edges in the stretched blank.
+   * - u_comp.slots_busy: slot_busy[stage] inverted, which holds the compressor's gate open
+     - Caught
+     - Clock gate testbench, run workload, as above.
+   * - u_decomp.beat_busy: beat_kind == KIND_PIXEL stuck at 1, which holds the decompressor's gate
+       open over a whole started frame
+     - Caught
+     - Clock gate testbench, run frames: the decompressor's gate passes edges in a 40-cycle line
+       blank while prev_tready is low.
+   * - u_input.th1[5] inverted at the register output
+     - Equivalent
+     - The inverted output also feeds the register's hold path, so after each load the bit toggles
+       in every cycle and holds its true value in the odd cycles after the load. TH1 loads only at
+       the edge that registers the band unit's frame start, and the band unit compares it only in
+       the last multiply step of each band b, in cycle 17 + 16b after that edge, which is always
+       odd. No input moves that step to an even cycle, so no test can tell the mutant apart.
+       An inverted bit that holds its value is caught by run band, whose generator checks that
+       inverting any bit of TH0, TH1 or TH2 changes the output.
+   * - u_band.interval_count[12] stuck at 1 in the saturation compare
+     - Survives
+     - The counter then stops at 2\ :sup:`25` - 4,097 instead of 2\ :sup:`25` - 1. Only an
+       interval of at least 33,550,336 cycles (31.1 ms) between two frame starts after reset shows
+       it, about 2,300 times the longest run (band, 14,388 cycles), and the gatesim check repeats
+       every run on two netlists from four starts. No run reaches it, and the coverage check
+       reports the same compare's else branch (rtl/odc_band.sv, line 41) as not taken.

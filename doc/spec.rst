@@ -556,19 +556,42 @@ the state of the unit. In a stretched VRR blank with pixels stopped, only the fr
 the clock tree to the gates still switch. The target is idle standard-cell power within 15% of
 sustained active power, and the planned gates give an estimate near 8%.
 
+The clock gate testbench (section Verification) holds the gates to these rules at every edge of clk.
+Inside a frame only the lanes and the decompressor close, in line blanks longer than their
+pipelines. The compressor and the band unit stay clocked over a whole started frame.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Gates
+     - Rule
+   * - All nine
+     - Open at every edge while the synchronized reset is high. Closed at every edge of the
+       stretched VRR blank of the workload run, from 256 cycles after the last frame ends to 32
+       cycles before the next one starts, which is the idle window of the power figure.
+   * - Each lane
+     - Closed once more than 32 cycles have passed since the last pixel or configuration beat at
+       pix_in and the last cycle with rst_n low. That is longer than the 2 + COMP_LATENCY +
+       LANE_LATENCY cycles that a beat spends in the input stage, the compressor and the lane.
+   * - Decompressor
+     - Closed once more than 24 cycles have passed since the last pixel beat, change of
+       pix_in_frame or cycle with rst_n low, while prev_tready is low in that cycle and the next and
+       no prev beat was transferred in the two cycles before.
+
 Scan
 ----
 
-The 11,608 flops form 16 scan chains from scan_in[15:0] to scan_out[15:0], stitched by location
+The 11,605 flops form 16 scan chains from scan_in[15:0] to scan_out[15:0], stitched by location
 after placement. The die is cut into 16 strips of equal flop count, west to east in port order, and
-each chain runs through its strip in the order of shortest wire. Chains 0 to 7 hold 726 flops and
-chains 8 to 15 hold 725. scan_out is tied low in the RTL. After stitching, each chain's last flop
+each chain runs through its strip in the order of shortest wire. Chains 0 to 4 hold 726 flops and
+chains 5 to 15 hold 725. scan_out is tied low in the RTL. After stitching, each chain's last flop
 reaches its scan_out port through an AND gate with scan_mode, so that the port stays low in
 functional operation as the RTL has it. In
 scan_mode the synchronized reset is held off, and scan_en opens all clock gates, so no lockup latch
 is needed on this single rising-edge clock. ASAP7 scan flops have only a QN output, so a chain of
 odd length inverts its data and one of even length does not. The reset synchronizer's flops lie
-inside chain 7, 4 or more flops from its end.
+inside chain 7, and none of them is the last flop of its chain.
 
 Port timing
 -----------
@@ -742,6 +765,12 @@ interface specification, independently of the RTL. It has one run per case, sele
 +test=<case>, and reads only the files of its case. It writes no files and does not look inside the
 design.
 
+No port shows a clock gate, so a second top, the clock gate testbench (tb/mimas_odc_gates_tb.sv, top
+mimas_odc_gates_tb), runs the testbench unchanged and binds a probe into every clock gate cell
+(ICGx1_ASAP7_75t_L), in the RTL and in a flattened netlist alike. It checks the rules in section
+Clock gates in the runs workload, frames and reset, the last from a second random start. The
+sign-off configuration runs it as an extra bench, which counts for coverage and mutants.
+
 Files of a case
 ---------------
 
@@ -804,7 +833,8 @@ Runs
        and idle windows for the power analysis.
      - prev stalls of up to 16 cycles at random points, random cur_tready with 16-cycle stalls
    * - frames
-     - Frame sizes from the marks: 8x1, 8x3, 16x4, 24x5, 40x2 and 64x8, each three times
+     - Frame sizes from the marks: 8x1, 8x3, 16x4, 24x5, 40x2 and 64x8, each three times, with
+       line blanks of 1, 40 and 5 cycles
      - Ideal
    * - static
      - Static rule: two identical frames with gradients and odd R and B levels, the unchanged pixel
@@ -828,7 +858,9 @@ Runs
      - Resets of the minimum length in mid-frame, in a blank with all gated units idle, during a
        table upload, back to back, and ending inside a frame. An access in the first cycle after
        each reset. Register values before the first reset are random.
-     - Ideal, reset with the block
+     - Ideal, reset with the block. From the first cycle with rst_n high after each reset it
+       offers a stray stream frame of 3 beats, which the block must take and drop, unless a frame
+       starts within 16 cycles
    * - prev_errors
      - Underrun from a prev stall beyond the cover, a late tuser, a cut tlast, a tuser before tlast
      - As named
@@ -840,6 +872,48 @@ Runs
      - Stall cover: 16-cycle stalls starting at each of 4 block phases by 4 gearbox phases on both
        streams, with no underrun and no overflow
      - As named
+
+Reset tests
+-----------
+
+The block has one clock and one reset, rst_n, with a minimum length of 16 cycles (section Reset).
+The table names the run that covers each part of the reset requirement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Requirement
+     - Run that covers it
+   * - Each reset alone
+     - Run reset. rst_n is the only reset, so each of its eight resets is the reset alone: at cycle
+       0, in mid-frame, in a blank with all gated units idle, during a table upload, two back to
+       back, one ending inside a frame, and one with overdriven beats in flight at the outputs.
+   * - In mid-traffic
+     - Run reset. Six resets cut a prev_* replay with beats still to come, the mid-frame reset also
+       cuts a pixel frame, another cuts a table upload, and the last one cuts a cur_* frame after 6
+       beats while overdriven pixel beats are in flight at the outputs.
+   * - An access in the first cycle after the reset ends
+     - Run reset: a register packet as the first beat taken, which the parser must ignore, a pixel
+       beat of a running frame as the first beat taken, a frame start at the second beat taken, and
+       the stray stream frame on prev_*, offered from the first cycle with rst_n high, taken in the
+       first cycle with prev_tready high (4 cycles after rst_n rises) and then dropped.
+   * - At its minimum length
+     - Every reset of every run lasts exactly 16 cycles, and the testbench fails a case with a
+       shorter one.
+   * - Alone and together
+     - There is no second reset. The DMA channel resets with the block from the same rst_n
+       (interface specification, section The DMA's side), and the DMA model does so in every
+       reset of every run. The clock gate testbench checks that all nine gates stay open while the
+       synchronized reset is high, so that idle units are reset with the rest.
+   * - From a random start state
+     - Run reset on the RTL with random initial values (+verilator+rand+reset+2, seed 7), the clock
+       gate testbench's run reset with seed 11, and the sign-off gatesim check, which repeats every
+       run on the synthesized and the final netlist from three random starts and from all ones.
+       scripts/xcheck.py starts the RTL or a netlist from unknown values in Icarus.
+   * - In each cycle of a transfer between clocks
+     - Does not apply. The block has one clock, and rst_n, which odc_reset_sync samples, is its
+       only asynchronous input.
 
 The project's scripts cover what the testbench cannot. They measure the lookup latency on the final
 netlist, run a four-state simulation in Icarus in which no control output is unknown after reset,

@@ -267,14 +267,16 @@ def case_frames():
     stim.config(table_upload(table, PARTIAL_NODES))
     stim.idle(40)
 
-    # run every size three times, with varied line blanks, frame lead and trail, and intervals
+    # Run every size three times, with varied line blanks, frame lead and trail, and intervals.
+    # A line blank of 40 cycles outlasts the lane and decompressor pipelines, so their clock
+    # gates close inside the frame.
     start = None
     image = None
     for width, lines in sizes:
         for repeat in range(3):
             if start is not None:
                 stim.idle_until(start + rng.randint(610, 680))
-            hblank = (1, 2, 5)[repeat]
+            hblank = (1, 40, 5)[repeat]
             lead = 2 if (width, repeat) == (16, 1) else 0
             trail = 3 if (width, repeat) in ((24, 2), (64, 1)) else 0
             image = varied_image(rng, width, lines, previous=image, keep=0.3)

@@ -35,3 +35,9 @@ reason = "scan flops replace the plain flops after synthesis and the chains are 
 workload = "test=workload"
 from_ns = "active_start_ns"
 to_ns = "active_end_ns"
+
+[[extra_bench]]
+top = "mimas_odc_gates_tb"
+files = ["tb/mimas_odc_tb.sv", "tb/mimas_odc_gates_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=workload", "+test=frames", "+test=reset +verilator+rand+reset+2 +verilator+seed+11"]

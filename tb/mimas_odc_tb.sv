@@ -239,6 +239,17 @@ module mimas_odc_tb;
   bit plan_cut_done = 0;
   bit plan_trunc_done = 0;
 
+  // stray stream frames after the resets of the reset run
+  localparam int STRAY_BEATS = 3;
+  localparam int STRAY_ROOM = 16;
+  bit run_reset;
+  bit stray_active = 0;
+  int stray_beat = 0;
+  int stray_rise = 0;
+  int stray_planned = 0;
+  int stray_taken = 0;
+  int stray_cut = 0;
+
   // current-stream ready engine
   int cs_left = 0;
   int cs_last_end = 0;
@@ -651,6 +662,7 @@ module mimas_odc_tb;
     run_prev_errors = (test_name == "prev_errors");
     run_cur_errors = (test_name == "cur_errors");
     run_stalls = (test_name == "stalls");
+    run_reset = (test_name == "reset");
     cur_ideal = !(run_workload || run_cur_errors || run_stalls);
     expect_all_paired = run_workload || run_stalls;
     quiet_inputs = run_workload;
@@ -860,6 +872,9 @@ module mimas_odc_tb;
                            rx_origin, b, cur_mem[cf_start[j] + b][63:0], store_data[rx_start + b]));
         end
         note($sformatf("cur frame of frame %0d cut by reset after %0d beats", rx_origin, rx_len));
+      end else begin
+        note($sformatf("cur frame of frame %0d cut by reset after %0d beats, in a frame that the reset cuts too",
+                       rx_origin, rx_len));
       end
       rx_open = 0;
     end
@@ -879,11 +894,18 @@ module mimas_odc_tb;
     sq_start.delete();
     sq_len.delete();
     sq_ready.delete();
+    if (rp_active)
+      note($sformatf("replay of the stream of frame %0d cut by reset after %0d of %0d beats", rp_origin, rp_beat, rp_send));
     rp_active = 0;
     pv_pending = 0;
     pair_queue.delete();
     owed = 0;
     epoch_started = 0;
+    if (stray_active) begin
+      stray_active = 0;
+      stray_cut++;
+      note("reset: the stray stream frame is withdrawn");
+    end
     ps_left = 0;
     cs_left = 0;
   endtask
@@ -1177,6 +1199,7 @@ module mimas_odc_tb;
       drive_prev_idle();
       return;
     end
+    if (run_reset && c > 0 && !stim_rst_n(c - 1)) start_stray(c);
     if (pv_pending) present = 1;
     else present = choose_prev_beat(c, ready_now);
     if (present) begin
@@ -1263,7 +1286,32 @@ module mimas_odc_tb;
     return (win_ptr < nframes) && (c >= fr_rise[win_ptr] - (TUSER_LEAD - 1));
   endfunction
 
+  // A stray stream frame offered from the first cycle with rst_n high begins before the first
+  // frame start after the reset, so the block must take it and drop it.
+  function automatic void start_stray(int c);
+    int next_rise;
+    next_rise = NEVER;
+    for (int i = 0; i < nframes; i++) begin
+      if (fr_rise[i] >= c && fr_rise[i] < next_rise) next_rise = fr_rise[i];
+    end
+    if (next_rise < c + STRAY_ROOM) begin
+      note($sformatf("reset: no stray stream frame, a frame starts in cycle %0d", next_rise));
+      return;
+    end
+    stray_active = 1;
+    stray_beat = 0;
+    stray_rise = c;
+    stray_planned++;
+    note("reset: the DMA offers a stray stream frame from the first cycle with rst_n high");
+  endfunction
+
   function automatic bit choose_prev_beat(int c, bit ready_now);
+    if (stray_active) begin
+      pv_data = {$urandom, $urandom};
+      pv_user = (stray_beat == 0);
+      pv_last = (stray_beat == STRAY_BEATS - 1);
+      return 1;
+    end
     if (!rp_active && sq_origin.size() > 0 && sq_ready[0] <= c) start_replay(c);
     prev_stall_engine(c);
     if (ps_left > 0) begin
@@ -1289,6 +1337,18 @@ module mimas_odc_tb;
 
   task automatic prev_accept(int c);
     int sid;
+    if (stray_active) begin
+      if (epoch_started) fail("bench: a stray stream beat was taken after the first frame start");
+      if (pv_user)
+        note($sformatf("reset: stray stream frame taken from cycle %0d, %0d cycles after rst_n rose, before the first frame start",
+                       c, c - stray_rise));
+      stray_beat++;
+      if (stray_beat == STRAY_BEATS) begin
+        stray_active = 0;
+        stray_taken++;
+      end
+      return;
+    end
     if (pv_user) begin
       if (stream_total >= STREAM_MAX) begin
         fail("bench: too many stream frames");
@@ -1455,6 +1515,11 @@ module mimas_odc_tb;
         if (j < 4) fail($sformatf("prev stalls reached only %0d gearbox phases at block phase %0d", j, bp));
       end
       if (r3c_count < 16) fail($sformatf("cur stalls reached only %0d of 16 phase pairs", r3c_count));
+    end
+    if (run_reset) begin
+      if (stray_taken < 4 || stray_taken + stray_cut != stray_planned)
+        fail($sformatf("stray stream frames: %0d offered, %0d taken, %0d withdrawn by a reset",
+                       stray_planned, stray_taken, stray_cut));
     end
     if (run_workload) begin
       if (ps_count < 4) fail($sformatf("only %0d prev stalls in the workload", ps_count));
