@@ -94,7 +94,7 @@ define run_stage
 	echo "flow: $(1) done in $$seconds s"
 endef
 
-.PHONY: synth floorplan global-place place reports scan cts global-route route finish eco gds signoff checks-final final-latency final-floorplan final-xcheck final-shift final-power ci-flow check-floorplan check-floorplan-fault check-floorplan-slvt-fault check-floorplan-chain-fault check-floorplan-layer-fault clean-flow ci cases function early checks
+.PHONY: synth floorplan global-place place reports scan cts global-route route finish eco gds handoff signoff checks-final final-latency final-floorplan final-xcheck final-shift final-power ci-flow check-floorplan check-floorplan-fault check-floorplan-slvt-fault check-floorplan-chain-fault check-floorplan-layer-fault clean-flow ci cases function early checks
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
@@ -340,11 +340,27 @@ final-power: $(ECO_STAMP)
 	python3 scripts/idle_power.py --netlist $(OUT_DIR)/final.v --spef $(OUT_DIR)/final.spef --work $(FINAL_CHECKS)/power
 	@$(call expect_fail,python3 scripts/idle_power.py --netlist $(OUT_DIR)/final.v --spef $(OUT_DIR)/final.spef --fault --work $(FINAL_CHECKS)/power,$(FINAL_CHECKS)/power_fault.log)
 
+# Hand-off views from the final database, one openroad session a step
+# The layout step copies the GDS and SPEF and writes the netlists, the abstract LEF and the pin order,
+# then come a stand-alone SDC for each mode and a Liberty model at SS and at FF.
+HANDOFF_DIR ?= build/handoff
+HANDOFF_STEPS := layout sdc_func sdc_shift model_SS model_FF
+handoff: $(GDS_STAMP) $(ECO_STAMP)
+	@mkdir -p $(HANDOFF_DIR)/logs
+	@for step in $(HANDOFF_STEPS); do \
+	  echo "handoff: $$step started"; \
+	  start=$$(date +%s); \
+	  $(STAGE_ENV) HANDOFF_DIR=$(HANDOFF_DIR) STEP=$$step $(OPENROAD) flow/handoff.tcl > $(HANDOFF_DIR)/logs/$$step.log 2>&1 || \
+	    { tail -40 $(HANDOFF_DIR)/logs/$$step.log; echo "handoff: $$step failed, see $(HANDOFF_DIR)/logs/$$step.log"; exit 1; }; \
+	  grep '^handoff: ' $(HANDOFF_DIR)/logs/$$step.log; \
+	  echo "handoff: $$step done in $$(( $$(date +%s) - start )) s"; \
+	done
+
 # Sign-off: the flow to GDS and the final reports, every check of the command, then the project's own
 # checks on the final netlist and layout beside it; all of them run, and any failure fails the target
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_ARGS ?=
-signoff: $(GDS_STAMP) $(FINAL_REPORT_STAMP)
+signoff: $(GDS_STAMP) $(FINAL_REPORT_STAMP) handoff
 	@mkdir -p build/signoff
 	@status=0; \
 	{ $(MAKE) --no-print-directory -k checks-final > build/signoff/checks_final.log 2>&1; echo $$? > build/signoff/checks_final.status; } & \
