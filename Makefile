@@ -40,8 +40,9 @@ GLOBAL_ROUTE_REPORT_KEY := $(call digest,flow/report_timing.tcl flow/settings.tc
 ROUTE_KEY := $(call digest,flow/route.tcl flow/settings.tcl,$(GLOBAL_ROUTE_KEY))
 FINAL_KEY := $(call digest,flow/finish.tcl flow/settings.tcl,$(ROUTE_KEY))
 ECO_KEY := $(call digest,flow/eco.tcl flow/settings.tcl constraints/func.sdc,$(FINAL_KEY))
-FINAL_REPORT_KEY := $(call digest,flow/report_timing.tcl flow/image.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc,$(ECO_KEY))
-GDS_KEY := $(call digest,flow/gds.py,$(ECO_KEY))
+CLOCK_ECO_KEY := $(call digest,flow/eco_clock.tcl flow/settings.tcl constraints/func.sdc,$(ECO_KEY))
+FINAL_REPORT_KEY := $(call digest,flow/report_timing.tcl flow/image.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc,$(CLOCK_ECO_KEY))
+GDS_KEY := $(call digest,flow/gds.py,$(CLOCK_ECO_KEY))
 
 SYNTH_STAMP := $(STAMP_DIR)/1_synth.$(SYNTH_KEY)
 FLOORPLAN_STAMP := $(STAMP_DIR)/2_floorplan.$(FLOORPLAN_KEY)
@@ -57,6 +58,7 @@ GLOBAL_ROUTE_REPORT_STAMP := $(STAMP_DIR)/5_reports.$(GLOBAL_ROUTE_REPORT_KEY)
 ROUTE_STAMP := $(STAMP_DIR)/5_route.$(ROUTE_KEY)
 FINAL_STAMP := $(STAMP_DIR)/6_final.$(FINAL_KEY)
 ECO_STAMP := $(STAMP_DIR)/6_eco.$(ECO_KEY)
+CLOCK_ECO_STAMP := $(STAMP_DIR)/6_eco_clock.$(CLOCK_ECO_KEY)
 FINAL_REPORT_STAMP := $(STAMP_DIR)/6_reports.$(FINAL_REPORT_KEY)
 GDS_STAMP := $(STAMP_DIR)/6_gds.$(GDS_KEY)
 
@@ -76,6 +78,7 @@ $(call forget,5_reports,$(OUT_DIR)/reports/5_global_route_func_SS.summary.txt)
 $(call forget,5_route,$(OUT_DIR)/5_route.odb)
 $(call forget,6_final,$(OUT_DIR)/6_fill.spef)
 $(call forget,6_eco,$(OUT_DIR)/final.spef)
+$(call forget,6_eco_clock,$(OUT_DIR)/final.odb)
 $(call forget,6_reports,$(OUT_DIR)/reports/final_func_SS.summary.txt)
 $(call forget,6_gds,$(OUT_DIR)/final.gds)
 
@@ -94,7 +97,7 @@ define run_stage
 	echo "flow: $(1) done in $$seconds s"
 endef
 
-.PHONY: synth floorplan global-place place reports scan cts global-route route finish eco gds handoff signoff checks-final final-latency final-floorplan final-xcheck final-shift final-power ci-flow check-floorplan check-floorplan-fault check-floorplan-slvt-fault check-floorplan-chain-fault check-floorplan-layer-fault clean-flow ci cases function early checks
+.PHONY: synth floorplan global-place place reports scan cts global-route route finish eco eco-clock gds handoff signoff checks-final final-latency final-floorplan final-xcheck final-shift final-power ci-flow check-floorplan check-floorplan-fault check-floorplan-slvt-fault check-floorplan-chain-fault check-floorplan-layer-fault clean-flow ci cases function early checks
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
@@ -104,9 +107,10 @@ reports: $(REPORT_STAMP)
 scan: $(SCAN_STAMP)
 cts: $(CTS_STAMP) $(CTS_REPORT_STAMP)
 global-route: $(GLOBAL_ROUTE_STAMP) $(GLOBAL_ROUTE_REPORT_STAMP)
-route: $(CTS_REPORT_STAMP) $(GLOBAL_ROUTE_REPORT_STAMP) $(ECO_STAMP) $(FINAL_REPORT_STAMP)
+route: $(CTS_REPORT_STAMP) $(GLOBAL_ROUTE_REPORT_STAMP) $(CLOCK_ECO_STAMP) $(FINAL_REPORT_STAMP)
 finish: $(FINAL_STAMP)
 eco: $(ECO_STAMP)
+eco-clock: $(CLOCK_ECO_STAMP)
 gds: $(GDS_STAMP)
 
 # Synthesis
@@ -181,8 +185,13 @@ $(ECO_STAMP): | $(FINAL_STAMP)
 	$(call run_stage,6_eco,$(STAGE_ENV) $(OPENROAD) flow/eco.tcl)
 	@grep '^eco: ' $(LOG_DIR)/6_eco.log
 
+# Faster clock buffers on the branch of any port register too far from the mean clock arrival
+$(CLOCK_ECO_STAMP): | $(ECO_STAMP)
+	$(call run_stage,6_eco_clock,$(STAGE_ENV) $(OPENROAD) flow/eco_clock.tcl)
+	@grep '^eco_clock: ' $(LOG_DIR)/6_eco_clock.log
+
 # Timing on the extracted parasitics in both modes, one corner a session, and the layout picture
-$(FINAL_REPORT_STAMP): | $(ECO_STAMP)
+$(FINAL_REPORT_STAMP): | $(CLOCK_ECO_STAMP)
 	$(call run_stage,6_reports,{ for run in func:SS func:FF func:TT shift:SS shift:FF; do \
 	  $(STAGE_ENV) DATABASE=$(OUT_DIR)/final.odb MODE=$${run%:*} CORNER=$${run#*:} CLOCK_TREE=1 PARASITICS=$(OUT_DIR)/final.spef \
 	    $(OPENROAD) flow/report_timing.tcl || exit 1; \
@@ -190,7 +199,7 @@ $(FINAL_REPORT_STAMP): | $(ECO_STAMP)
 	@cat $(OUT_DIR)/reports/final_func_SS.summary.txt $(OUT_DIR)/reports/final_func_FF.summary.txt
 
 # GDS from KLayout with the platform's layer map, the cells kept as instances
-$(GDS_STAMP): | $(ECO_STAMP)
+$(GDS_STAMP): | $(CLOCK_ECO_STAMP)
 	$(call run_stage,6_gds,$(STAGE_ENV) FLOW_HOME=$(FLOW_HOME) klayout -b -r flow/gds.py)
 	@grep '^gds: ' $(LOG_DIR)/6_gds.log
 
@@ -308,14 +317,14 @@ FINAL_CHECKS := build/checks_final
 FINAL_CHECK_TARGETS := final-latency final-floorplan final-xcheck final-shift final-power
 checks-final: $(FINAL_CHECK_TARGETS)
 
-final-latency: $(ECO_STAMP)
+final-latency: $(CLOCK_ECO_STAMP)
 	@mkdir -p $(FINAL_CHECKS)
 	python3 scripts/lookup_latency.py --work $(FINAL_CHECKS)/latency $(OUT_DIR)/final.v
 	@$(call expect_fail,python3 scripts/lookup_latency.py --fault --work $(FINAL_CHECKS)/latency $(OUT_DIR)/final.v,$(FINAL_CHECKS)/latency_fault.log)
 
 # The floorplan check on the routed database, then on a copy where chain 5 is broken, chain 9 lost
 # its scan_mode gate and a signal net has wire on M8: it must fail on each
-final-floorplan: $(ECO_STAMP)
+final-floorplan: $(CLOCK_ECO_STAMP)
 	@mkdir -p $(FINAL_CHECKS)
 	$(FLOORPLAN_CHECK) DATABASE=$(OUT_DIR)/final.odb ROUTED=1 $(OPENROAD) scripts/check_floorplan.tcl
 	$(STAGE_ENV) DATABASE=$(OUT_DIR)/final.odb FAULT_DATABASE=$(FINAL_CHECKS)/final_fault.odb FAULTS="chain gate wire" \
@@ -324,18 +333,18 @@ final-floorplan: $(ECO_STAMP)
 	@rm -f $(FINAL_CHECKS)/final_fault.odb
 	@echo "checks: the fault was caught, as it must be"
 
-final-xcheck: $(ECO_STAMP)
+final-xcheck: $(CLOCK_ECO_STAMP)
 	@mkdir -p $(FINAL_CHECKS)
 	python3 scripts/xcheck.py --netlist $(OUT_DIR)/final.v --work $(FINAL_CHECKS)/xcheck
 	@$(call expect_fail,python3 scripts/xcheck.py --netlist $(OUT_DIR)/final.v --fault --work $(FINAL_CHECKS)/xcheck_fault,$(FINAL_CHECKS)/xcheck_fault.log)
 
-final-shift: $(ECO_STAMP)
+final-shift: $(CLOCK_ECO_STAMP)
 	@mkdir -p $(FINAL_CHECKS)
 	python3 scripts/scan_shift.py --netlist $(OUT_DIR)/final.v --work $(FINAL_CHECKS)/shift
 	@$(call expect_fail,python3 scripts/scan_shift.py --netlist $(OUT_DIR)/final.v --fault 9 --work $(FINAL_CHECKS)/shift_fault,$(FINAL_CHECKS)/shift_fault.log)
 	@grep -q 'failed, and no other' $(FINAL_CHECKS)/shift_fault.log || { echo "checks: the shift fault failed other chains too"; exit 1; }
 
-final-power: $(ECO_STAMP)
+final-power: $(CLOCK_ECO_STAMP)
 	@mkdir -p $(FINAL_CHECKS)
 	python3 scripts/idle_power.py --netlist $(OUT_DIR)/final.v --spef $(OUT_DIR)/final.spef --work $(FINAL_CHECKS)/power
 	@$(call expect_fail,python3 scripts/idle_power.py --netlist $(OUT_DIR)/final.v --spef $(OUT_DIR)/final.spef --fault --work $(FINAL_CHECKS)/power,$(FINAL_CHECKS)/power_fault.log)
@@ -345,7 +354,7 @@ final-power: $(ECO_STAMP)
 # then come a stand-alone SDC for each mode and a Liberty model at SS and at FF.
 HANDOFF_DIR ?= build/handoff
 HANDOFF_STEPS := layout sdc_func sdc_shift model_SS model_FF
-handoff: $(GDS_STAMP) $(ECO_STAMP)
+handoff: $(GDS_STAMP) $(CLOCK_ECO_STAMP)
 	@mkdir -p $(HANDOFF_DIR)/logs
 	@for step in $(HANDOFF_STEPS); do \
 	  echo "handoff: $$step started"; \

@@ -85,7 +85,7 @@ if {$clock_tree} {
   }
   set times [dict values $arrivals]
   set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  set inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs] {get_full_name $port}] {^(clk|rst_n|scan_en|scan_mode)$}]
+  set inputs [lsearch -all -inline -not [lmap port [all_inputs] {get_full_name $port}] clk]
   set port_registers {}
   foreach path_end [find_timing_paths -from [get_ports $inputs] -group_path_count 1000 -endpoint_path_count 1] {
     lappend port_registers [get_full_name [[$path_end pin] instance]]
