@@ -41,3 +41,20 @@ top = "mimas_odc_gates_tb"
 files = ["tb/mimas_odc_tb.sv", "tb/mimas_odc_gates_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=workload", "+test=frames", "+test=reset +verilator+rand+reset+2 +verilator+seed+11"]
+
+# Hand-off views, committed with their generator flow/handoff.tcl and rebuilt by make handoff
+[[rebuilt]]
+committed = "views/mimas_odc.lef"
+built = "build/handoff/mimas_odc.lef"
+
+[[rebuilt]]
+committed = "views/mimas_odc_SS.lib"
+built = "build/handoff/mimas_odc_SS.lib"
+
+[[rebuilt]]
+committed = "views/mimas_odc_FF.lib"
+built = "build/handoff/mimas_odc_FF.lib"
+
+[[rebuilt]]
+committed = "views/mimas_odc.pins.txt"
+built = "build/handoff/mimas_odc.pins.txt"
