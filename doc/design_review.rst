@@ -150,27 +150,25 @@ R9
    product at +65.4 ps with no SLVT cell (run r03).
 
 R10
-   The floorplan of run r07 sized the core for 50% from 9,845.9 um\ :sup:`2` of synthesized cells,
-   846.0 of scan and a 15% allowance for the tree and repair (2,322.9 in all), with 8,667.6 of
-   banks. In the routed run r07, after its ECO, the standard cells take 11,390.5 um\ :sup:`2`
-   (6,995 taps included, fill left out) and utilization is 48.3%. The allowance covered the tree,
-   the repairs and 4,823 hold buffers. A 1.5:1 core of 246.132 by 163.350 um (die 248.292 by
-   165.510 um) would give 50% for that area (scripts/check_floorplan.tcl on the final database of
-   r07). Run r06 read 11,209.8 um\ :sup:`2` and 48.1% before its ECO.
+   The outline is fixed at a 246.132 by 163.350 um core inside a 248.292 by 165.510 um die
+   (41,094.8 um\ :sup:`2`, aspect 1.5002), sized for 50% from the routed area of r07. In run r08
+   the floorplan projected 51.8% from 9,845.9 um\ :sup:`2` of synthesized cells, 846.0 of scan and
+   a 15% allowance for the tree and repair (2,322.9 in all), with 8,667.6 of banks. After the ECO
+   the standard cells take 11,382.1 um\ :sup:`2` (6,809 taps included, fill left out) and
+   utilization is 49.9% (scripts/check_floorplan.tcl on the final database of r08).
 
 R11
-   After the clock tree of r07 the banks lead their lanes' registers by 23.9 to 37.1 ps at FF.
-   Before repair 349 bank inputs lay within 5 ps of their hold limit at FF, after it none. Hold
-   repair added 3,025 buffers after the tree, 1,716 at global routing (12 ps margin) and 82 in the
-   ECO on the extracted routes, ports and register paths included, against 3,500 to 5,300 foreseen
-   for the bank inputs alone. On the final extracted routes of r07 the worst hold slack at a bank
-   input at FF is +5.1 ps (flow/report_timing.tcl), and sign-off reads -0.4 ps at FF on one port
-   input path, listed in signoff/pending.
+   After the clock tree of r08 the banks lead their lanes' registers by 23.3 to 33.1 ps at FF.
+   Hold repair added 2,666 buffers after the tree, 2,013 at global routing (12 ps margin) and 63 in
+   the ECO on the extracted routes, ports and register paths included, against 3,500 to 5,300
+   foreseen for the bank inputs alone. On the final extracted routes of r08 the worst hold slack
+   at a bank input at FF is +4.4 ps (flow/report_timing.tcl), and sign-off reads +3.3 ps at FF
+   over the whole design.
 
 R12
    The lane channels are 22 um between bank edges (halos included) and 47.2 um tall. In the routed
-   run r07 their placement density is 43.2 to 54.4% (r06: 43.8 to 54.2%; 41.4 to 48.4% at the
-   placement of r03), and the farthest bank pin lies 34.5 um from its lane centre.
+   run r08 their placement density is 44.2 to 53.9% (r07: 43.2 to 54.4%; 41.4 to 48.4% at the
+   placement of r03), and the farthest bank pin lies 34.53 um from its lane centre.
 
 Mutant survivors
 ================

@@ -11,28 +11,72 @@ specification, and the function in the specification.
 Views
 =====
 
-The block is handed over as these views, all built by make from the repository:
+`make handoff` builds the views from the final database of `make signoff` into build/handoff, and
+`make signoff` builds them before every sign-off run. The abstract, the two timing models and the
+pin order are also committed in views/, and the sign-off run requires them to equal the ones just
+built.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File
      - Use
    * - GDS
-     - The signed-off layout, with the kit's cells and the 24 SRAM macros as instances
+     - mimas_odc.gds
+     - The filled layout that sign-off judged, with the kit's cells and the 24 SRAM macros as
+       instances
    * - LEF abstract
-     - Placement and routing at the top, with pins on M4 and M5 and supply pins on M9
+     - mimas_odc.lef, also in views/
+     - Placement and routing at the top
    * - Liberty, SS and FF
-     - Timing at the top, one view for each corner, each written in a session of its own
-   * - Netlist
-     - Gate-level simulation and equivalence at the top
+     - mimas_odc_SS.lib and mimas_odc_FF.lib, also in views/
+     - Timing at the top, functional mode, each corner written in a session of its own
+   * - Pin order
+     - mimas_odc.pins.txt, also in views/
+     - Every pin with its direction, side, layer, position and order along its edge
+   * - Netlists
+     - mimas_odc.v, and mimas_odc_lvs.v with taps, fill and supply connections
+     - Gate-level simulation and equivalence, and LVS at the top
    * - SPEF
+     - mimas_odc.spef
      - Parasitics of the block's own wires
    * - SDC
-     - The functional and scan-shift constraints that the block was closed with
+     - mimas_odc_func.sdc and mimas_odc_shift.sdc
+     - The constraints that the block was closed with, written out with numbers and a named
+       reference register, so that they read without the project's scripts
 
-The routed layout, and therefore every view but the netlist of synthesis, follows from the first
-routed run. Until then the repository builds the design to placement only.
+The kit's extraction rules have a single corner, so one SPEF serves SS, TT and FF, as it does in
+sign-off.
+
+Outline and pins
+================
+
+The block is a 248.292 by 165.510 um rectangle (41,094.8 um\ :sup:`2`), with the core 1.08 um inside
+each edge. Signal pins are on M4 on the west and east edges and on M5 on the north and south edges.
+Each interface keeps its side and its bit order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Pins
+     - Layer
+   * - West
+     - pix_in_valid, pix_in_frame, pix_in_line, pix_in_data[59:0]
+     - M4
+   * - East
+     - pix_out_valid, pix_out_frame, pix_out_line, pix_out_data[59:0]
+     - M4
+   * - North
+     - cur_* from the west end, then prev_*
+     - M5
+   * - South
+     - clk at the middle, rst_n and the scan inputs west of it, scan_out[15:0] east of it
+     - M5
+
+The pins of each interface are placed at the minimum pitch of their layer, in one group. Their
+positions are in views/mimas_odc.pins.txt.
 
 Clock and reset
 ===============
@@ -41,6 +85,11 @@ The block has one clock, clk, at 1.08 GHz in functional mode and 200 MHz in scan
 at the middle of the south edge, where the block's clock tree starts. Drive it from the chip's
 display clock with the clock of the scaler and the transmitter, since the pixel ports are
 synchronous to it and timed against its mean arrival at the block's registers.
+
+The mean clock arrival at the registers is 361.4 ps at SS and 216.6 ps at FF (run r08). The
+timing models carry it in every clock-to-output arc and in the input setup and hold arcs, so
+propagate the clock at the top. With an ideal clock, the top loses the block's tree from the output
+arcs.
 
 rst_n is asynchronous and active low. Hold it low for at least 16 cycles of clk. Reset the DMA
 channel that serves prev_* and cur_* with the same signal, since the block expects the channel to
@@ -51,7 +100,8 @@ Port timing
 ===========
 
 Each port is registered at its edge, except cur_tready, which drives the load enable of the cur_*
-output registers directly. Budgets count from the mean clock arrival at the block's registers.
+output registers directly. Budgets count from the mean clock arrival at the block's registers. The
+hand-off SDC names the register whose clock pin stands for that mean, as its reference pin.
 
 .. list-table::
    :header-rows: 1
@@ -75,13 +125,46 @@ output registers directly. Budgets count from the mean clock arrival at the bloc
 Every input is characterized with a BUFx4_ASAP7_75t_L driver, and every output with a 5 fF load
 except the north ones. In scan shift, every port has a fifth of the 5.0 ns period.
 
+The timing models are written without the block's 5% on-chip variation and without drivers or
+loads, since OpenSTA's model writer leaves derates out and would count a driver into every arc.
+Each clock-to-output arc carries the late arrival only. Against the block's own flat timing of the
+same paths (scripts/try_views.py on the views of run r08), the models are optimistic by these
+amounts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - SS
+     - FF
+   * - Input setup and hold
+     - 22 to 31 ps
+     - 13 to 17 ps
+   * - Clock to output, late
+     - 25 to 27 ps
+     - 14 to 15 ps
+   * - Clock to output, early
+     - 38 to 46 ps
+     - 21 to 25 ps
+
+Without the derates the input arcs equal flat timing, and the late output arcs lie within 0.5 ps.
+Keep that much margin at the top, in particular for hold at the north and west inputs and at the
+loads of the east and north outputs. scan_out has no arc in the functional models, since scan_mode
+is held low there.
+
 Power
 =====
 
-VDD and VSS are block pins on M9 over an M8 and M9 mesh. The grid inside the block is designed
-for a static IR drop of at most 3% per rail at TT, with 1.5 mW charged to each SRAM for a read in
-every cycle. The drop of the chip's own grid adds to it, so budget the chip grid for the remainder
-of the chip's limit.
+VDD and VSS are block pins on M9, 23 straps each, 1.6 um wide at a 10.8 um pitch, over an M8 and M9
+mesh. Connect them from above. In sustained active video the block takes 126.7 mW at TT, of which
+95.2 mW are the banks' reads at 1.5 mW each. In a stretched blank its standard cells take 1.67 mW,
+5.3% of their 31.69 mW in active video (run r08).
+
+The grid inside the block drops 1.21% of VDD at most, static, at TT, with the supplies ideal at the
+M9 pins and 1.5 mW charged to each SRAM for a read in every cycle, against the 3% limit per rail.
+The drop of the chip's own grid adds to it, so budget the chip grid for the remainder of the
+chip's limit. The SRAM macros have a typical view only, so the power figures and the SRAM paths at
+SS and FF (timed with a wider derate on the macros) are estimates.
 
 Scan
 ====

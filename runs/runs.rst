@@ -7,7 +7,7 @@ both with 5% OCV (10% on the SRAMs) and the SDC's uncertainty, with an ideal clo
 and the built tree after it. Routed runs are timed on the extracted parasitics.
 
 signoff.csv in this folder is generated, not edited: ``signoff run --record`` writes it (``make signoff
-SIGNOFF_ARGS=--record``), from run r07, and later runs' record check compares their main figures
+SIGNOFF_ARGS=--record``), from run r08, and later runs' record check compares their main figures
 with it.
 
 .. list-table::
@@ -93,3 +93,13 @@ with it.
      - 0
      - 83,039
      - 11,390.5 (routed, taps included)
+   * - `r08 <r08_closure.rst>`_
+     - 6c8cc9f, clock ECO 4643405
+     - GDS after both ECOs, from an empty build; whole sign-off runs
+     - +20.9
+     - 0
+     - +3.3
+     - 0
+     - 0
+     - 82,994
+     - 11,382.1 (routed, taps included)

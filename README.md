@@ -9,41 +9,45 @@ frame leaves the same way on cur_*. Six lookup lanes read 24 single-port SRAM ba
 (fakeram7_128x64) every cycle of active video. The block is implemented flat in ASAP7 with the
 project's own Yosys and OpenROAD scripts.
 
-The design is **not signed off**. Run r07 was built by `make signoff` from synthesis to a routed,
-filled and extracted layout after its hold ECO, with no overflow and no router violation, and the
-whole `signoff run` gives SIGNOFF OPEN: 28 checks pass, and hold at FF misses by 0.4 ps on one
-port input path, in both modes, which is in signoff/pending with its figure. The RTL is frozen
-at commit 03cda05.
+The design is **signed off** at commit 58bed89: `make signoff` on run r08 gives SIGNOFF PASS,
+with every own check passing and failing on its scripted fault. Run r08 was built by `make signoff`
+from an empty build folder at commit 6c8cc9f, which gave SIGNOFF FAIL on two items (stale pending
+rows for a hold miss that was gone, and the reset synchronizer's clock arrival 55.1 ps from the mean
+at SS). A clock ECO stage (commit 4643405) mended the second on the same build, and the sign-off run
+of 58bed89 ran on it. Release 1.0, from a clean checkout, has not been made. The RTL is frozen at
+commit 03cda05.
 
-![Routed layout](runs/r07_final.png)
+![Routed layout](runs/r08_final.png)
 
 ## Targets and results
 
-Figures are from run r07 (flow scripts of commit dbb3c37, built by `make signoff`) unless another
-run is named; the sign-off figures are the command's own.
+Figures are from run r08 (built by `make signoff` from an empty build folder at commit 6c8cc9f,
+with the clock ECO stage of commit 4643405 run on the same build) unless another run is named; the
+sign-off figures are the command's own.
 
 | Target | Specification | Measured | Run or check |
 |---|---|---|---|
-| Clock, setup at SS (0.63 V, 100 C), 5% OCV, 28 ps uncertainty | 0.9259 ns | WNS +20.1 ps at SS (func); +3,582 ps in shift | r07, signoff |
-| Hold at FF and TT, 8 ps uncertainty | met | -0.4 ps at FF on 1 endpoint (prev_tdata[2] to u_decomp.port_data[2]_reg), in both modes; +6.4 ps at TT, +7.5 ps at SS; listed in signoff/pending | r07, signoff |
-| Banks clocked before their lane's registers | about 30 ps | 23.9 to 37.1 ps at FF after the tree | r07, flow/cts.tcl report |
-| Clock-pin slew | at most 60 ps at TT | 44.8 ps | r07, signoff |
-| Port registers' clock arrival | within 5% or 30 ps of the mean | 39.5 ps from the mean at SS (at most 46.3), 29.6 at TT, 23.3 at FF | r07, signoff |
+| Clock, setup at SS (0.63 V, 100 C), 5% OCV, 28 ps uncertainty | 0.9259 ns | WNS +20.9 ps at SS (func); +3,569 ps in shift | r08, signoff |
+| Hold at FF and TT, 8 ps uncertainty | met | +3.3 ps at FF, +5.9 ps at TT, +10.4 ps at SS, in both modes | r08, signoff |
+| Banks clocked before their lane's registers | about 30 ps | 23.3 to 33.1 ps at FF after the tree | r08, flow/cts.tcl report |
+| Clock-pin slew | at most 60 ps at TT | 48.7 ps | r08, signoff |
+| Port registers' clock arrival | within 5% or 30 ps of the mean | 31.2 ps from the mean at SS, the reset synchronizer's first flop (at most 46.3), after the clock ECO; 55.1 ps before it | r08, signoff |
 | Throughput | 2 pixels per cycle of active video | 2.0 | bench workload run |
 | Pixel latency | constant | 25 cycles, pin to pin, every beat | bench, every run |
-| Lookup latency, level registers to corner registers | at most 5 cycles | 4 on every lane and bank of the final netlist | r07, scripts/lookup_latency.py |
-| Standard cells | about 50,000 | 78,682 after synthesis, 83,039 routed (taps and fill left out) | r07 |
-| Outline | 1.5:1, long side east-west | 252.180 by 168.210 um die, 1.4992 | r07, scripts/check_floorplan.tcl |
-| Utilization | 50% | 48.3% routed, fill left out | r07, scripts/check_floorplan.tcl |
-| Macro halo | 2 um | clear on all 24 banks | r07, scripts/check_floorplan.tcl |
-| SLVT share | at most 28% of cells | 0.09% (76 cells) | r07, scripts/check_floorplan.tcl |
-| Idle power ratio at TT | at most 15% | 5.3% (1.692 of 31.703 mW), final netlist with its extracted parasitics | r07, scripts/idle_power.py |
-| Static IR drop per rail | at most 3% | 1.08% (7.6 mV), static, supplies ideal at the M9 pins | r07, signoff |
-| Routing | signals on M1 to M7 | no overflow, 0 router violations, 354,277 um of wire, 92 um on M7, none on M1, M8 or M9 | r07, signoff |
-| DRC and LVS | clean | drc: 0 violations in 89 of 442 windows (59,797 markers of rules that stock blocks break, not judged); lvs passes (banks as black boxes) | r07, signoff |
-| Scan | 16 chains, shift at 200 MHz | 16 chains of 726 and 725 flops; a pattern shifts through every chain of the final netlist | r07, scripts/scan_shift.py |
-| No control output unknown after reset (four-state, Icarus) | none | none on the RTL and on the final netlist | r07, scripts/xcheck.py |
-| Sign-off | SIGNOFF PASS in every mode and corner | not signed off: hold at FF, 0.4 ps on one endpoint; see signoff/pending | r07, signoff |
+| Lookup latency, level registers to corner registers | at most 5 cycles | 4 on every lane and bank of the final netlist | r08, scripts/lookup_latency.py |
+| Standard cells | about 50,000 | 78,682 after synthesis, 82,994 routed (taps and fill left out) | r08 |
+| Outline | 1.5:1, long side east-west; die at most 41,100 um2, aspect 1.48 to 1.52 | 248.292 by 165.510 um die, 41,094.8 um2, aspect 1.5002 | r08, signoff goals, scripts/check_floorplan.tcl |
+| Utilization | 50% | 49.9% routed, fill left out | r08, scripts/check_floorplan.tcl |
+| Macro halo | 2 um | clear on all 24 banks | r08, scripts/check_floorplan.tcl |
+| SLVT share | at most 28% of cells | 0.09% (71 cells, 6 of them clock buffers swapped by the clock ECO) | r08, scripts/check_floorplan.tcl |
+| Idle power ratio at TT | at most 15% | 5.3% (1.679 of 31.701 mW), final netlist with its extracted parasitics | r08, scripts/idle_power.py |
+| Static IR drop per rail | at most 3% | 1.21% (8.5 mV), static, supplies ideal at the M9 pins | r08, signoff |
+| Routing | signals on M1 to M7, power on M8 and M9 | no overflow, 0 router violations, 354,860 um of wire, 173 um on M7, none on M1, M8 or M9 | r08, signoff, scripts/check_floorplan.tcl |
+| DRC and LVS | clean | drc: 0 violations in 85 of 425 windows (54,874 markers of rules that stock blocks break, not judged); lvs passes (banks as black boxes) | r08, signoff |
+| Scan | 16 chains, shift at 200 MHz | 16 chains of 726 and 725 flops, traced in the final database; a pattern shifts through every chain of the final netlist | r08, scripts/check_floorplan.tcl, scripts/scan_shift.py |
+| No control output unknown after reset (four-state, Icarus) | none | none on the RTL and on the final netlist | r08, scripts/xcheck.py |
+| Power, active video at TT | | 126.7 mW, of which 95.2 mW in the banks (1.5 mW a read, an estimate) | r08, signoff |
+| Sign-off | SIGNOFF PASS in every mode and corner | SIGNOFF PASS, 30 passed; N/A: frozen, antenna, levels, faults | r08, signoff |
 
 The standard-cell count is well above the plan's estimate of 50,000. The lanes' interpolation and
 gain arithmetic take about 7,500 to 8,000 cells each, against 5,000 planned, and PREFETCH_BLOCKS is
@@ -51,32 +55,34 @@ already at its smallest accepted value (4).
 
 ## Sign-off summary
 
-`make signoff NUM_CORES=8` on the layout of run r07, with the pending list below, wrote
-build/signoff/summary.txt:
+`make signoff NUM_CORES=8` on the build of run r08 at commit 58bed89, with an empty pending list,
+wrote build/signoff/summary.txt:
 
     Sign-off command:
-    SIGNOFF OPEN mimas_odc (not signed off): 28 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mimas_odc: 30 passed; not applicable: frozen, antenna, levels, faults
     Own checks on the final netlist and layout:
     PASS lookup latency 4 cycles (limit 5, designed 4), every lane and bank
     FAIL lookup latency 6 cycles in u_lane_p1_b, over the limit of 5 (designed 4)
     checks: the fault was caught, as it must be
     check_floorplan: PASS
-    PASS xcheck gates: no unknown control output in 373 cycles after reset (22 s)
-    FAIL xcheck gates_fault: 372 cycles with an unknown control output or valid data: pix_out_valid (24 s)
+    check_floorplan: FAIL, 6 violations
     checks: the fault was caught, as it must be
-    PASS scan_shift: 16 chains shifted; lengths 726 726 726 726 726 725 725 725 725 725 725 725 725 725 725 725 (81 s)
-    FAIL scan_shift: chains 9 of 16 failed; lengths 726 726 726 726 726 725 725 725 725 725 725 725 725 725 725 725 (91 s)
+    PASS xcheck gates: no unknown control output in 373 cycles after reset (33 s)
+    FAIL xcheck gates_fault: 372 cycles with an unknown control output or valid data: pix_out_valid (32 s)
     checks: the fault was caught, as it must be
-    PASS idle power ratio 5.3% (limit 15%), 1.692 of 31.703 mW at TT, with parasitics (128 s)
-    FAIL idle power ratio 69.6% (limit 15%), 25.053 of 36.003 mW at TT, with parasitics (102 s)
+    PASS scan_shift: 16 chains shifted; lengths 726 726 726 726 726 725 725 725 725 725 725 725 725 725 725 725 (110 s)
+    FAIL scan_shift: chains 9 of 16 failed; lengths 726 726 726 726 726 725 725 725 725 725 725 725 725 725 725 725 (107 s)
+    checks: the fault was caught, as it must be
+    PASS idle power ratio 5.3% (limit 15%), 1.679 of 31.701 mW at TT, with parasitics (469 s)
+    FAIL idle power ratio 69.7% (limit 15%), 25.082 of 36.010 mW at TT, with parasitics (499 s)
     checks: the fault was caught, as it must be
 
-Each own check's FAIL line is that check on its scripted bad input, which must fail. The one open
-sign-off item is hold at FF, -0.4 ps on one port input path in both modes, listed in
-signoff/pending with its figure; record compares the run with runs/signoff.csv and passes. The run
-before it, with `SIGNOFF_ARGS=--record` and an empty pending list, read the same figures and SIGNOFF
-FAIL (27 passed; failed: slack; record N/A, since that run wrote runs/signoff.csv). The whole record
-is runs/r07_make_signoff.rst.
+Each own check's FAIL line is that check on its scripted bad input, which must fail. The floorplan
+check's fault copy of the final database has a broken chain, a chain without its scan_mode gate
+and a signal wire on M8. The sign-off run compared the committed views with the ones just built
+(rebuilt), the outline with its goals (goals) and the main figures with runs/signoff.csv (record),
+and all passed. The record run before it, from the empty build, gave SIGNOFF FAIL (25 passed;
+failed: slack, clocks). The whole record is runs/r08_closure.rst.
 
 ## Running
 
@@ -90,21 +96,30 @@ committed ones, runs `signoff run signoff/mimas_odc.toml --only lock,design,benc
 placement and holds it to its constraints (no unconstrained endpoint, no constraint that matches
 nothing, legal macros, every supply pin connected), runs the four-state reset check and the
 lookup-latency check on the synthesized netlist, places the design, runs `signoff run --early` on
-the placed database and checks the floorplan (`make check-floorplan`, with two faults that must
-fail it: a turned bank and an SLVT share over 28%). It takes about 25 minutes on 8 cores.
+the placed database, stitches the scan chains and checks the floorplan (`make check-floorplan`, with
+four faults that must fail it: a turned bank, an SLVT share over 28%, a broken chain, and settings
+that route signals on M8 with a database whose VSS mesh lacks its M8 stripes). It took 27 minutes
+on 4 cores beside a routing run.
 Once, with a whole sign-off run on the same machine beside it, `make ci` stopped in the mutants check
 with "Text file busy" from the sign-off command's own bench runner (its test script could not be
 started); the same commit, run again alone, passed. That failure lies in the command, not in the
 project, and is not worked round here.
 
 `make signoff` rebuilds the block from a clean checkout to GDS (synthesis, floorplan, placement,
-scan stitching, clock tree, global and detailed routing, fill, the ECO stage on the extracted
-routes, timing reports in both modes, the layout picture, the GDS), then runs the whole
+scan stitching, clock tree, global and detailed routing, fill, the hold ECO on the extracted
+routes, the clock ECO for the port registers, timing reports in both modes, the layout picture, the
+GDS), builds the hand-off views (`make handoff`), then runs the whole
 `signoff run signoff/mimas_odc.toml` and, beside it, the project's own checks on the final netlist
-and routed database (`make -k checks-final`), and writes build/signoff/summary.txt. In r07 it took
-about 3 hours 40 minutes on 8 cores to GDS and 28 minutes more for the sign-off run; detailed
-routing, in its stage and in the ECO, needs up to 31 GB of memory.
+and routed database (`make -k checks-final`), and writes build/signoff/summary.txt. In r08 it took
+about 3 hours 35 minutes on 8 cores to GDS, 8 minutes for the views and 32 minutes for the sign-off
+run; detailed routing, in its stage and in the ECO, needs up to 31 GB of memory.
 `SIGNOFF_ARGS=--record` renews runs/signoff.csv from the run.
+
+`make handoff` writes the views into build/handoff: the filled GDS, the abstract LEF, Liberty
+models at SS and FF, the netlists with and without physical-only cells, the SPEF, a stand-alone SDC
+for each mode and the pin order. The LEF, the two models and the pin order are committed in views/
+as generated files, and the sign-off run requires them to equal the ones just built.
+`python3 scripts/try_views.py --corner SS` (or FF) compares the models' arcs with flat timing.
 
 Other targets: `make synth`, `make floorplan`, `make place` (with timing reports and the picture in
 build/flow/reports), `make scan`, `make cts`, `make global-route`, `make route` (to the final
@@ -119,7 +134,7 @@ input:
 | Check | Script | Measures |
 |---|---|---|
 | Lookup latency | scripts/lookup_latency.py | clocked elements from each lane's level registers to its corner registers, through every bank |
-| Floorplan | scripts/check_floorplan.tcl | utilization (standard cells and macros over the core, fill and decap left out), outline aspect, macro halos, pin sides, bank orientation and pin reach, SLVT share, lane channel density |
+| Floorplan | scripts/check_floorplan.tcl | utilization (standard cells and macros over the core, fill and decap left out), outline aspect, macro halos, pin sides, bank orientation and pin reach, SLVT share, lane channel density, the 16 scan chains traced port to port with lengths within one flop, signal and clock layers in the settings within M1 to M7, supply pins on M9 and the mesh on M8 and M9, and on the routed database no signal wire on M8 or M9 |
 | Four-state reset | scripts/xcheck.py | no control output unknown after reset, in Icarus, on the RTL or a netlist |
 | Scan shift | scripts/scan_shift.py | a pattern through each of the 16 chains of a netlist |
 | Idle power | scripts/idle_power.py | standard-cell power at TT in the stretched blank over that in the active window of the workload run, on a netlist with its parasitics |
@@ -141,27 +156,47 @@ $FLOW_HOME/platforms/asap7.
 | rtl/ | SystemVerilog RTL, one module per file, top mimas_odc |
 | model/ | bit-exact reference model, test case generator, SRAM simulation model |
 | tests/cases/ | generated stimulus and expected results, one folder per bench run |
-| tb/ | self-checking top-level testbench |
+| tb/ | self-checking top-level testbench, and the clock gate testbench around it |
 | constraints/ | SDC for the functional and scan-shift modes |
-| flow/ | synthesis, floorplan, placement, scan, clock tree, routing, ECO, report and GDS scripts |
+| flow/ | synthesis, floorplan, placement, scan, clock tree, routing, ECO, report, GDS and hand-off scripts |
 | scripts/ | the project's own checks |
 | signoff/ | sign-off configuration and the locked limits |
 | doc/ | specification, interface specification, plan review, integration notes |
+| views/ | generated hand-off views: abstract LEF, Liberty at SS and FF, pin order |
 | runs/ | run table and records |
 
 ## Status
 
 Closed: the specification and interface documents, the plan review table, the integration notes,
-the reference model, the full-size RTL (frozen at 03cda05), the testbench (ten runs, all passing),
-coverage in CI (100% of lines, 99.3% of branches) and mutants (the check passes with 5 survivors,
-listed in doc/design_review.rst), the constraints of both modes, the 16 scan chains, the clock tree,
-routing with no overflow and no router violation, the ECO stage, the GDS, `make signoff` end to end
-(run r07, recorded in runs/signoff.csv) and the project's own checks on the final netlist and layout.
+the reference model, the full-size RTL (frozen at 03cda05), the testbench (ten runs) and the clock
+gate testbench around it, coverage in CI (100% of lines, 99.3% of branches) and mutants (two
+survivors, one of them shown equivalent, listed in doc/design_review.rst), the constraints of both
+modes, the fixed 50% outline, the 16 scan chains, the clock tree, routing with no overflow and no
+router violation, the hold ECO and the clock ECO, the GDS, the hand-off views, `make signoff` from
+an empty build (run r08, recorded in runs/signoff.csv) and the project's own checks on the final
+netlist and layout.
 
-Open: hold at FF, -0.4 ps on one port input path (prev_tdata[2] to u_decomp.port_data[2]_reg) in
-both modes, which the ECO read at +3.4 ps or more because it reads the SDC, and so picks the port
-budgets' reference register, before the parasitics. The standard-cell count stays well over the
-plan's 50,000.
+Open: release 1.0, whose run from a clean checkout has not been made. The clock tree spends about
+150 ps of its 381 ps mean insertion delay in trunk repeaters and balance buffers; a trunk without
+repeaters lowered the mean by 55 ps at the clock-tree stage but brought a gate's clock-input slew
+within 1 ps of the limit at TT, so it is not in the flow yet (runs/r08_closure.rst). The reset
+synchronizer is clocked from the centre tap, which the clock ECO mends with SLVT buffers rather than
+the tree. The standard-cell count stays well over the plan's 50,000. The timing models leave out the
+5% derates (the integration notes give the margins).
+
+## Release
+
+Release 1.0 has not been made. It is to be the commit whose `make signoff`, run from a clean
+checkout with an empty build folder, gives SIGNOFF PASS with the hand-off views built and equal to
+the committed ones, followed by `signoff run signoff/mimas_odc.toml --release` on that build. Run
+r08 was built from an empty folder at commit 6c8cc9f and finished on the same build at a later
+commit (see runs/r08_closure.rst), so it is not that run.
+
+The hand-off is built by `make handoff` into build/handoff: mimas_odc.gds (the filled layout that
+sign-off judges), mimas_odc.lef, mimas_odc_SS.lib and mimas_odc_FF.lib, mimas_odc.v and
+mimas_odc_lvs.v, mimas_odc.spef, mimas_odc_func.sdc and mimas_odc_shift.sdc, and mimas_odc.pins.txt.
+The LEF, the two models and the pin order are also in views/. How to use them is in the
+integration notes (doc/integration.rst).
 
 ## RTL freeze
 
