@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 r08: closure on the fixed outline, from an empty build
-=====================================================
+======================================================
 
 ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` built the block from an empty build folder at
 commit 6c8cc9f, which fixes the outline at 50% utilization and reads every SDC after the
