@@ -97,7 +97,7 @@ define run_stage
 	echo "flow: $(1) done in $$seconds s"
 endef
 
-.PHONY: synth floorplan global-place place reports scan cts global-route route finish eco eco-clock gds handoff signoff checks-final final-latency final-floorplan final-xcheck final-shift final-power ci-flow check-floorplan check-floorplan-fault check-floorplan-slvt-fault check-floorplan-chain-fault check-floorplan-layer-fault clean-flow ci cases function early checks
+.PHONY: synth floorplan global-place place reports scan cts global-route route finish eco eco-clock gds handoff signoff checks-final final-latency final-floorplan final-xcheck final-shift final-power ci-flow check-floorplan check-floorplan-fault check-floorplan-slvt-fault check-floorplan-chain-fault check-floorplan-layer-fault clean-flow ci cases function early checks saturate
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
@@ -311,6 +311,26 @@ checks: $(SYNTH_STAMP)
 	python3 scripts/lookup_latency.py $(OUT_DIR)/1_synth.v
 	@$(call expect_fail,python3 scripts/lookup_latency.py --fault $(OUT_DIR)/1_synth.v,build/checks/latency_fault.log)
 
+# Band unit bench past the interval counter's saturation (33.5 million cycles, about 30 s), on
+# the RTL, then on a copy whose saturation compare reads interval_count bit 12 as 1: that must fail
+SATURATE_DIR := build/saturate
+SATURATE_FILES := rtl/odc_pkg.sv model/icg_model.sv rtl/odc_clock_gate.sv
+SATURATE_MUTANT := end else if ((interval_count | 25'h1000) != COUNT_MAX) begin
+saturate_bench = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(NUM_CORES) \
+	--top-module odc_band_saturate_tb -Mdir $(SATURATE_DIR)/$(1) $(SATURATE_FILES) $(2) \
+	tb/odc_band_saturate_tb.sv > $(SATURATE_DIR)/$(1)_build.log 2>&1 || { tail -5 $(SATURATE_DIR)/$(1)_build.log; exit 1; }; \
+	$(SATURATE_DIR)/$(1)/Vodc_band_saturate_tb > $(SATURATE_DIR)/$(1).log 2>&1; grep '^odc_band_saturate_tb\|^BENCH' $(SATURATE_DIR)/$(1).log
+
+saturate:
+	@rm -rf $(SATURATE_DIR); mkdir -p $(SATURATE_DIR)
+	@$(call saturate_bench,rtl,rtl/odc_band.sv)
+	@grep -qx 'BENCH PASS' $(SATURATE_DIR)/rtl.log && ! grep -q 'BENCH FAIL' $(SATURATE_DIR)/rtl.log || { echo "saturate: FAIL on the RTL, see $(SATURATE_DIR)/rtl.log"; exit 1; }
+	@sed "s/end else if (interval_count != COUNT_MAX) begin/$(SATURATE_MUTANT)/" rtl/odc_band.sv > $(SATURATE_DIR)/odc_band_mutant.sv
+	@grep -qF "$(SATURATE_MUTANT)" $(SATURATE_DIR)/odc_band_mutant.sv || { echo "saturate: the saturation compare was not found in rtl/odc_band.sv"; exit 1; }
+	@$(call saturate_bench,mutant,$(SATURATE_DIR)/odc_band_mutant.sv)
+	@grep -qx 'BENCH FAIL' $(SATURATE_DIR)/mutant.log && ! grep -q 'BENCH PASS' $(SATURATE_DIR)/mutant.log || { echo "saturate: the mutant was not caught, see $(SATURATE_DIR)/mutant.log"; exit 1; }
+	@echo "saturate: PASS on the RTL, and the bench failed on the saturation-compare mutant, as it must"
+
 # The project's own checks on the final netlist and routed database, each with its scripted fault
 # Each is a target of its own, so that make -k runs them all.
 FINAL_CHECKS := build/checks_final
@@ -394,6 +414,8 @@ ci:
 	$(MAKE) --no-print-directory ci-flow
 	@echo "ci: reset and lookup-latency checks"
 	$(MAKE) --no-print-directory checks
+	@echo "ci: band unit bench past the interval counter's saturation"
+	$(MAKE) --no-print-directory saturate
 	@echo "ci: placement, early sign-off, scan stitching and floorplan checks"
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory scan
@@ -402,7 +424,7 @@ ci:
 	$(MAKE) --no-print-directory check-floorplan-slvt-fault
 	$(MAKE) --no-print-directory check-floorplan-chain-fault
 	$(MAKE) --no-print-directory check-floorplan-layer-fault
-	@echo "ci: 12 passed, 0 failed"
+	@echo "ci: 13 passed, 0 failed"
 
 clean-flow:
 	rm -rf $(OUT_DIR)/stamps $(OUT_DIR)/logs $(OUT_DIR)/reports $(OUT_DIR)/fault $(OUT_DIR)/*.odb $(OUT_DIR)/*.def $(OUT_DIR)/1_synth* \

@@ -175,7 +175,9 @@ Mutant survivors
 
 The mutant check passes. Of the mutants it draws, five survived the testbench alone. Three of them
 hold a clock gate open, which no port shows, and the clock gate testbench (the specification,
-section Verification) now catches them by the rules in section Clock gates. Two remain.
+section Verification) now catches them by the rules in section Clock gates. Two remain in the
+sign-off draw: one is shown equivalent, and the band unit bench of the same section catches the
+other outside the sign-off benches.
 
 .. list-table::
    :header-rows: 1
@@ -206,9 +208,13 @@ section Verification) now catches them by the rules in section Clock gates. Two 
        An inverted bit that holds its value is caught by run band, whose generator checks that
        inverting any bit of TH0, TH1 or TH2 changes the output.
    * - u_band.interval_count[12] stuck at 1 in the saturation compare
-     - Survives
+     - Caught by the band unit bench; survives in the sign-off draw
      - The counter then stops at 2\ :sup:`25` - 4,097 instead of 2\ :sup:`25` - 1. Only an
        interval of at least 33,550,336 cycles (31.1 ms) between two frame starts after reset shows
        it, about 2,300 times the longest run (band, 14,388 cycles), and the gatesim check repeats
-       every run on two netlists from four starts. No run reaches it, and the coverage check
-       reports the same compare's else branch (rtl/odc_band.sv, line 41) as not taken.
+       every run on two netlists from four starts, so no run of the sign-off benches reaches it and
+       the coverage check reports the same compare's else branch (rtl/odc_band.sv, line 41) as not
+       taken. The band unit bench (`make saturate`, in CI) runs an interval of 33,558,527 cycles
+       and fails on this mutant: the published table gives plane 0 where the saturated interval
+       gives plane 1 (13 errors in 24 checks). It takes about 30 s, over the sign-off command's
+       40 s for all bench runs together, so the sign-off mutants check still counts it a survivor.

@@ -771,6 +771,17 @@ mimas_odc_gates_tb), runs the testbench unchanged and binds a probe into every c
 Clock gates in the runs workload, frames and reset, the last from a second random start. The
 sign-off configuration runs it as an extra bench, which counts for coverage and mutants.
 
+The interval counter saturates only after 33,554,431 cycles, beyond any short run, so a third top,
+the band unit testbench (tb/odc_band_saturate_tb.sv, top odc_band_saturate_tb), drives the band
+unit alone through one interval of 33,558,527 cycles with no pixel beat and no line, with TH0 at
+33,554,430 and TH1 and TH2 at 33,554,431. By section Band computation every band's settle time is
+then the saturated interval, which lies above TH0 only, so the published table must give plane 1
+and GAIN_BASE for every row; it checks rows 0, 1,000 and 2,159, and plane 0 and GAIN_BASE before
+any table is published. `make saturate` runs it on the RTL and on a copy whose saturation compare
+reads bit 12 of the counter as 1, which must fail. It takes about 30 s a run, too long for the
+sign-off command's benches (all runs together under 40 s), so it is in `make ci` only and does not
+count for coverage or mutants.
+
 Files of a case
 ---------------
 

@@ -95,7 +95,9 @@ committed ones, runs `signoff run signoff/mimas_odc.toml --only lock,design,benc
 (coverage is held to 90% of lines and branches there), takes the flow through a quick global
 placement and holds it to its constraints (no unconstrained endpoint, no constraint that matches
 nothing, legal macros, every supply pin connected), runs the four-state reset check and the
-lookup-latency check on the synthesized netlist, places the design, runs `signoff run --early` on
+lookup-latency check on the synthesized netlist, runs the band unit bench past the interval
+counter's saturation on the RTL and on a mutant that it must fail (`make saturate`), places the
+design, runs `signoff run --early` on
 the placed database, stitches the scan chains and checks the floorplan (`make check-floorplan`, with
 four faults that must fail it: a turned bank, an SLVT share over 28%, a broken chain, and settings
 that route signals on M8 with a database whose VSS mesh lacks its M8 stripes). It took 27 minutes
@@ -124,7 +126,7 @@ as generated files, and the sign-off run requires them to equal the ones just bu
 Other targets: `make synth`, `make floorplan`, `make place` (with timing reports and the picture in
 build/flow/reports), `make scan`, `make cts`, `make global-route`, `make route` (to the final
 database and its reports), `make gds`, `make function`, `make early`, `make checks` and
-`make checks-final`. `NUM_CORES` (default 8) pins the thread count, and `PREFETCH_BLOCKS`
+`make checks-final` and `make saturate`. `NUM_CORES` (default 8) pins the thread count, and `PREFETCH_BLOCKS`
 (default 4) the buffer depth.
 
 The project's own checks, for the targets that `signoff` does not measure, each end in one PASS or
@@ -169,8 +171,10 @@ $FLOW_HOME/platforms/asap7.
 
 Closed: the specification and interface documents, the plan review table, the integration notes,
 the reference model, the full-size RTL (frozen at 03cda05), the testbench (ten runs) and the clock
-gate testbench around it, coverage in CI (100% of lines, 99.3% of branches) and mutants (two
-survivors, one of them shown equivalent, listed in doc/design_review.rst), the constraints of both
+gate testbench around it, the band unit bench past the interval counter's saturation, coverage
+in CI (100% of lines, 99.3% of branches) and mutants (two survivors in the sign-off draw, one of
+them shown equivalent and the other caught by the band unit bench, listed in
+doc/design_review.rst), the constraints of both
 modes, the fixed 50% outline, the 16 scan chains, the clock tree, routing with no overflow and no
 router violation, the hold ECO and the clock ECO, the GDS, the hand-off views, `make signoff` from
 an empty build (run r08, recorded in runs/signoff.csv) and the project's own checks on the final
