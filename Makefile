@@ -97,7 +97,7 @@ define run_stage
 	echo "flow: $(1) done in $$seconds s"
 endef
 
-.PHONY: synth floorplan global-place place reports scan cts global-route route finish eco eco-clock gds handoff signoff checks-final final-latency final-floorplan final-xcheck final-shift final-power ci-flow check-floorplan check-floorplan-fault check-floorplan-slvt-fault check-floorplan-chain-fault check-floorplan-layer-fault clean-flow ci cases function early checks saturate
+.PHONY: synth floorplan global-place place reports scan cts global-route route finish eco eco-clock gds handoff signoff checks-final final-latency final-floorplan final-xcheck final-shift final-power ci-flow check-floorplan check-floorplan-fault check-floorplan-slvt-fault check-floorplan-chain-fault check-floorplan-layer-fault clean-flow ci cases function early checks saturate handoff-fault
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
@@ -384,6 +384,26 @@ handoff: $(GDS_STAMP) $(CLOCK_ECO_STAMP)
 	  grep '^handoff: ' $(HANDOFF_DIR)/logs/$$step.log; \
 	  echo "handoff: $$step done in $$(( $$(date +%s) - start )) s"; \
 	done
+
+# The layout step's guards in flow/handoff.tcl, each made to fail once on a database copy: VDD with
+# a pin shape on M8, and cur_tready with a pin shape inside the die. Not part of make signoff.
+HANDOFF_FAULT_DIR := build/handoff_fault
+handoff_fault = rm -rf $(HANDOFF_FAULT_DIR)/$(1); mkdir -p $(HANDOFF_FAULT_DIR)/$(1)/flow $(HANDOFF_FAULT_DIR)/$(1)/views; \
+	ln -s ../../../flow/final.gds $(HANDOFF_FAULT_DIR)/$(1)/flow/final.gds; \
+	ln -s ../../../flow/final.spef $(HANDOFF_FAULT_DIR)/$(1)/flow/final.spef; \
+	DATABASE=$(OUT_DIR)/final.odb FAULT_DATABASE=$(HANDOFF_FAULT_DIR)/$(1)/flow/final.odb FAULTS=$(1) \
+	  $(OPENROAD) scripts/handoff_fault.tcl > $(HANDOFF_FAULT_DIR)/$(1)/fault.log 2>&1 || { tail -5 $(HANDOFF_FAULT_DIR)/$(1)/fault.log; exit 1; }; \
+	grep '^handoff_fault: ' $(HANDOFF_FAULT_DIR)/$(1)/fault.log; \
+	TOP=$(TOP) OUT_DIR=$(HANDOFF_FAULT_DIR)/$(1)/flow NUM_CORES=$(NUM_CORES) HANDOFF_DIR=$(HANDOFF_FAULT_DIR)/$(1)/views STEP=layout \
+	  $(OPENROAD) flow/handoff.tcl > $(HANDOFF_FAULT_DIR)/$(1)/layout.log 2>&1; status=$$?; \
+	grep '^handoff: ERROR' $(HANDOFF_FAULT_DIR)/$(1)/layout.log; \
+	if [ $$status -ne 1 ] || ! grep -q '^handoff: ERROR $(2)' $(HANDOFF_FAULT_DIR)/$(1)/layout.log; then \
+	  echo "handoff-fault: the $(1) fault was not caught, see $(HANDOFF_FAULT_DIR)/$(1)/layout.log"; exit 1; fi
+
+handoff-fault: $(GDS_STAMP) $(CLOCK_ECO_STAMP)
+	@$(call handoff_fault,supply,VDD is not a POWER pin on M9)
+	@$(call handoff_fault,edge,pin cur_tready lies on no edge)
+	@echo "handoff-fault: PASS, the layout step stopped on the supply pin off M9 and on the pin inside the die"
 
 # Sign-off: the flow to GDS and the final reports, every check of the command, then the project's own
 # checks on the final netlist and layout beside it; all of them run, and any failure fails the target

@@ -122,6 +122,11 @@ models at SS and FF, the netlists with and without physical-only cells, the SPEF
 for each mode and the pin order. The LEF, the two models and the pin order are committed in views/
 as generated files, and the sign-off run requires them to equal the ones just built.
 `python3 scripts/try_views.py --corner SS` (or FF) compares the models' arcs with flat timing.
+`make handoff-fault` makes the layout step's guards fail once each, on copies of the final
+database where VDD has a pin shape on M8 and where cur_tready has one inside the die; it is not part
+of `make signoff`. The guards of the other steps (a constraint file that still calls a script, a
+functional SDC without the driving cell and load to drop, a model without area or supply pins)
+have not been made to fail, nor has the abstract's obstruction guard.
 
 Other targets: `make synth`, `make floorplan`, `make place` (with timing reports and the picture in
 build/flow/reports), `make scan`, `make cts`, `make global-route`, `make route` (to the final
