@@ -385,8 +385,9 @@ handoff: $(GDS_STAMP) $(CLOCK_ECO_STAMP)
 	  echo "handoff: $$step done in $$(( $$(date +%s) - start )) s"; \
 	done
 
-# The layout step's guards in flow/handoff.tcl, each made to fail once on a database copy: VDD with
-# a pin shape on M8, and cur_tready with a pin shape inside the die. Not part of make signoff.
+# Guards in flow/handoff.tcl, each made to fail once: the layout step on database copies where VDD
+# has a pin shape on M8 and where cur_tready has one inside the die, and the SS model step on a copy
+# of constraints/func.sdc without set_driving_cell. Not part of make signoff.
 HANDOFF_FAULT_DIR := build/handoff_fault
 handoff_fault = rm -rf $(HANDOFF_FAULT_DIR)/$(1); mkdir -p $(HANDOFF_FAULT_DIR)/$(1)/flow $(HANDOFF_FAULT_DIR)/$(1)/views; \
 	ln -s ../../../flow/final.gds $(HANDOFF_FAULT_DIR)/$(1)/flow/final.gds; \
@@ -403,7 +404,14 @@ handoff_fault = rm -rf $(HANDOFF_FAULT_DIR)/$(1); mkdir -p $(HANDOFF_FAULT_DIR)/
 handoff-fault: $(GDS_STAMP) $(CLOCK_ECO_STAMP)
 	@$(call handoff_fault,supply,VDD is not a POWER pin on M9)
 	@$(call handoff_fault,edge,pin cur_tready lies on no edge)
-	@echo "handoff-fault: PASS, the layout step stopped on the supply pin off M9 and on the pin inside the die"
+	@rm -rf $(HANDOFF_FAULT_DIR)/driver; mkdir -p $(HANDOFF_FAULT_DIR)/driver/constraints $(HANDOFF_FAULT_DIR)/driver/views
+	@ln -s $(CURDIR)/flow $(HANDOFF_FAULT_DIR)/driver/flow
+	@grep -v '^set_driving_cell ' constraints/func.sdc > $(HANDOFF_FAULT_DIR)/driver/constraints/func.sdc
+	@cd $(HANDOFF_FAULT_DIR)/driver && TOP=$(TOP) OUT_DIR=$(CURDIR)/$(OUT_DIR) NUM_CORES=$(NUM_CORES) HANDOFF_DIR=views STEP=model_SS \
+	  $(OPENROAD) flow/handoff.tcl > model.log 2>&1; status=$$?; grep '^handoff: ERROR' model.log; \
+	if [ $$status -ne 1 ] || ! grep -q '^handoff: ERROR constraints/func.sdc has no set_driving_cell' model.log; then \
+	  echo "handoff-fault: the model step did not stop on an SDC without set_driving_cell, see $(HANDOFF_FAULT_DIR)/driver/model.log"; exit 1; fi
+	@echo "handoff-fault: PASS, the layout step stopped on the supply pin off M9 and on the pin inside the die, and the model step on an SDC without set_driving_cell"
 
 # Sign-off: the flow to GDS and the final reports, every check of the command, then the project's own
 # checks on the final netlist and layout beside it; all of them run, and any failure fails the target

@@ -122,11 +122,12 @@ models at SS and FF, the netlists with and without physical-only cells, the SPEF
 for each mode and the pin order. The LEF, the two models and the pin order are committed in views/
 as generated files, and the sign-off run requires them to equal the ones just built.
 `python3 scripts/try_views.py --corner SS` (or FF) compares the models' arcs with flat timing.
-`make handoff-fault` makes the layout step's guards fail once each, on copies of the final
-database where VDD has a pin shape on M8 and where cur_tready has one inside the die; it is not part
-of `make signoff`. The guards of the other steps (a constraint file that still calls a script, a
-functional SDC without the driving cell and load to drop, a model without area or supply pins)
-have not been made to fail, nor has the abstract's obstruction guard.
+`make handoff-fault` makes three guards of flow/handoff.tcl fail once each: the layout step on
+copies of the final database where VDD has a pin shape on M8 and where cur_tready has one inside
+the die, and the SS model step on a copy of constraints/func.sdc without set_driving_cell. It is not
+part of `make signoff`. The guards against the tool's own output (an abstract without obstructions,
+written constraints that still call a script, a model without area or without plain supply pins)
+have not been made to fail: no input of the project's brings those about.
 
 Other targets: `make synth`, `make floorplan`, `make place` (with timing reports and the picture in
 build/flow/reports), `make scan`, `make cts`, `make global-route`, `make route` (to the final
