@@ -8,6 +8,10 @@ two streams cross the fabric to a DMA channel on its north side. This guide tell
 top must provide around it. The ports, packets and registers are specified in the interface
 specification, and the function in the specification.
 
+These notes describe release 1.0 (commit 93b387c). Its release run, r09, rebuilt the block from a
+clean checkout and gave the same layout, views and figures as run r08, so a figure marked run r08
+below holds for release 1.0 as well.
+
 Views
 =====
 

@@ -103,3 +103,14 @@ with it.
      - 0
      - 82,994
      - 11,382.1 (routed, taps included)
+   * - `r09 <r09_release.rst>`_
+     - 93b387c (release 1.0)
+     - GDS after both ECOs, from a clean checkout and an empty build; whole sign-off run, then a
+       release run
+     - +20.9
+     - 0
+     - +3.3
+     - 0
+     - 0
+     - 82,994
+     - 11,382.1 (routed, taps included)

@@ -9,45 +9,44 @@ frame leaves the same way on cur_*. Six lookup lanes read 24 single-port SRAM ba
 (fakeram7_128x64) every cycle of active video. The block is implemented flat in ASAP7 with the
 project's own Yosys and OpenROAD scripts.
 
-The design is **signed off** at commit 58bed89: `make signoff` on run r08 gives SIGNOFF PASS,
-with every own check passing and failing on its scripted fault. Run r08 was built by `make signoff`
-from an empty build folder at commit 6c8cc9f, which gave SIGNOFF FAIL on two items (stale pending
-rows for a hold miss that was gone, and the reset synchronizer's clock arrival 55.1 ps from the mean
-at SS). A clock ECO stage (commit 4643405) mended the second on the same build, and the sign-off run
-of 58bed89 ran on it. Release 1.0, from a clean checkout, has not been made. The RTL is frozen at
-commit 03cda05.
+The design is **signed off** as **release 1.0, commit 93b387c**. Run r09 checked that commit out
+afresh and ran `make signoff NUM_CORES=8` with an empty build folder: SIGNOFF PASS, the hand-off
+views built and equal to the committed ones, and every own check passing and failing on its
+scripted fault. `signoff run signoff/mimas_odc.toml --release` on that build also gave SIGNOFF PASS
+(runs/r09_release.rst). The release build repeats run r08, the closure run, figure for figure. The
+RTL is frozen at commit 03cda05.
 
-![Routed layout](runs/r08_final.png)
+![Routed layout of release 1.0 (run r09; the picture is byte for byte that of run r08)](runs/r08_final.png)
 
 ## Targets and results
 
-Figures are from run r08 (built by `make signoff` from an empty build folder at commit 6c8cc9f,
-with the clock ECO stage of commit 4643405 run on the same build) unless another run is named; the
-sign-off figures are the command's own.
+Figures are from run r09, the release run of 1.0 (commit 93b387c, built by `make signoff` from an
+empty build folder), unless another run is named; the sign-off figures are the command's own. Run
+r08, the closure run, gave the same figures.
 
 | Target | Specification | Measured | Run or check |
 |---|---|---|---|
-| Clock, setup at SS (0.63 V, 100 C), 5% OCV, 28 ps uncertainty | 0.9259 ns | WNS +20.9 ps at SS (func); +3,569 ps in shift | r08, signoff |
-| Hold at FF and TT, 8 ps uncertainty | met | +3.3 ps at FF, +5.9 ps at TT, +10.4 ps at SS, in both modes | r08, signoff |
-| Banks clocked before their lane's registers | about 30 ps | 23.3 to 33.1 ps at FF after the tree | r08, flow/cts.tcl report |
-| Clock-pin slew | at most 60 ps at TT | 48.7 ps | r08, signoff |
-| Port registers' clock arrival | within 5% or 30 ps of the mean | 31.2 ps from the mean at SS, the reset synchronizer's first flop (at most 46.3), after the clock ECO; 55.1 ps before it | r08, signoff |
+| Clock, setup at SS (0.63 V, 100 C), 5% OCV, 28 ps uncertainty | 0.9259 ns | WNS +20.9 ps at SS (func); +3,569 ps in shift | r09, signoff |
+| Hold at FF and TT, 8 ps uncertainty | met | +3.3 ps at FF, +5.9 ps at TT, +10.4 ps at SS, in both modes | r09, signoff |
+| Banks clocked before their lane's registers | about 30 ps | 23.3 to 33.1 ps at FF after the tree | r09, flow/cts.tcl report |
+| Clock-pin slew | at most 60 ps at TT | 48.7 ps | r09, signoff |
+| Port registers' clock arrival | within 5% or 30 ps of the mean | 31.2 ps from the mean at SS, the reset synchronizer's first flop (at most 46.3), after the clock ECO; 55.1 ps before it, in r08 | r09, signoff |
 | Throughput | 2 pixels per cycle of active video | 2.0 | bench workload run |
 | Pixel latency | constant | 25 cycles, pin to pin, every beat | bench, every run |
-| Lookup latency, level registers to corner registers | at most 5 cycles | 4 on every lane and bank of the final netlist | r08, scripts/lookup_latency.py |
-| Standard cells | about 50,000 | 78,682 after synthesis, 82,994 routed (taps and fill left out) | r08 |
-| Outline | 1.5:1, long side east-west; die at most 41,100 um2, aspect 1.48 to 1.52 | 248.292 by 165.510 um die, 41,094.8 um2, aspect 1.5002 | r08, signoff goals, scripts/check_floorplan.tcl |
-| Utilization | 50% | 49.9% routed, fill left out | r08, scripts/check_floorplan.tcl |
-| Macro halo | 2 um | clear on all 24 banks | r08, scripts/check_floorplan.tcl |
-| SLVT share | at most 28% of cells | 0.09% (71 cells, 6 of them clock buffers swapped by the clock ECO) | r08, scripts/check_floorplan.tcl |
-| Idle power ratio at TT | at most 15% | 5.3% (1.679 of 31.701 mW), final netlist with its extracted parasitics | r08, scripts/idle_power.py |
-| Static IR drop per rail | at most 3% | 1.21% (8.5 mV), static, supplies ideal at the M9 pins | r08, signoff |
-| Routing | signals on M1 to M7, power on M8 and M9 | no overflow, 0 router violations, 354,860 um of wire, 173 um on M7, none on M1, M8 or M9 | r08, signoff, scripts/check_floorplan.tcl |
-| DRC and LVS | clean | drc: 0 violations in 85 of 425 windows (54,874 markers of rules that stock blocks break, not judged); lvs passes (banks as black boxes) | r08, signoff |
-| Scan | 16 chains, shift at 200 MHz | 16 chains of 726 and 725 flops, traced in the final database; a pattern shifts through every chain of the final netlist | r08, scripts/check_floorplan.tcl, scripts/scan_shift.py |
-| No control output unknown after reset (four-state, Icarus) | none | none on the RTL and on the final netlist | r08, scripts/xcheck.py |
-| Power, active video at TT | | 126.7 mW, of which 95.2 mW in the banks (1.5 mW a read, an estimate) | r08, signoff |
-| Sign-off | SIGNOFF PASS in every mode and corner | SIGNOFF PASS, 30 passed; N/A: frozen, antenna, levels, faults | r08, signoff |
+| Lookup latency, level registers to corner registers | at most 5 cycles | 4 on every lane and bank of the final netlist | r09, scripts/lookup_latency.py |
+| Standard cells | about 50,000 | 78,682 after synthesis, 82,994 routed (taps and fill left out) | r09 |
+| Outline | 1.5:1, long side east-west; die at most 41,100 um2, aspect 1.48 to 1.52 | 248.292 by 165.510 um die, 41,094.8 um2, aspect 1.5002 | r09, signoff goals, scripts/check_floorplan.tcl |
+| Utilization | 50% | 49.9% routed, fill left out | r09, scripts/check_floorplan.tcl |
+| Macro halo | 2 um | clear on all 24 banks | r09, scripts/check_floorplan.tcl |
+| SLVT share | at most 28% of cells | 0.09% (71 cells, 6 of them clock buffers swapped by the clock ECO) | r09, scripts/check_floorplan.tcl |
+| Idle power ratio at TT | at most 15% | 5.3% (1.679 of 31.701 mW), final netlist with its extracted parasitics | r09, scripts/idle_power.py |
+| Static IR drop per rail | at most 3% | 1.21% (8.5 mV), static, supplies ideal at the M9 pins | r09, signoff |
+| Routing | signals on M1 to M7, power on M8 and M9 | no overflow, 0 router violations, 354,860 um of wire, 173 um on M7, none on M1, M8 or M9 | r09, signoff, scripts/check_floorplan.tcl |
+| DRC and LVS | clean | drc: 0 violations in 85 of 425 windows (54,874 markers of rules that stock blocks break, not judged); lvs passes (banks as black boxes) | r09, signoff |
+| Scan | 16 chains, shift at 200 MHz | 16 chains of 726 and 725 flops, traced in the final database; a pattern shifts through every chain of the final netlist | r09, scripts/check_floorplan.tcl, scripts/scan_shift.py |
+| No control output unknown after reset (four-state, Icarus) | none | none on the RTL and on the final netlist | r09, scripts/xcheck.py |
+| Power, active video at TT | | 126.7 mW, of which 95.2 mW in the banks (1.5 mW a read, an estimate) | r09, signoff |
+| Sign-off | SIGNOFF PASS in every mode and corner | SIGNOFF PASS, 30 passed; N/A: frozen, antenna, levels, faults | r09, signoff |
 
 The standard-cell count is well above the plan's estimate of 50,000. The lanes' interpolation and
 gain arithmetic take about 7,500 to 8,000 cells each, against 5,000 planned, and PREFETCH_BLOCKS is
@@ -55,8 +54,8 @@ already at its smallest accepted value (4).
 
 ## Sign-off summary
 
-`make signoff NUM_CORES=8` on the build of run r08 at commit 58bed89, with an empty pending list,
-wrote build/signoff/summary.txt:
+`make signoff NUM_CORES=8` from a clean checkout of commit 93b387c with an empty build folder
+(run r09, release 1.0), with an empty pending list, wrote build/signoff/summary.txt:
 
     Sign-off command:
     SIGNOFF PASS mimas_odc: 30 passed; not applicable: frozen, antenna, levels, faults
@@ -67,22 +66,25 @@ wrote build/signoff/summary.txt:
     check_floorplan: PASS
     check_floorplan: FAIL, 6 violations
     checks: the fault was caught, as it must be
-    PASS xcheck gates: no unknown control output in 373 cycles after reset (33 s)
-    FAIL xcheck gates_fault: 372 cycles with an unknown control output or valid data: pix_out_valid (32 s)
+    PASS xcheck gates: no unknown control output in 373 cycles after reset (35 s)
+    FAIL xcheck gates_fault: 372 cycles with an unknown control output or valid data: pix_out_valid (29 s)
     checks: the fault was caught, as it must be
-    PASS scan_shift: 16 chains shifted; lengths 726 726 726 726 726 725 725 725 725 725 725 725 725 725 725 725 (110 s)
-    FAIL scan_shift: chains 9 of 16 failed; lengths 726 726 726 726 726 725 725 725 725 725 725 725 725 725 725 725 (107 s)
+    PASS scan_shift: 16 chains shifted; lengths 726 726 726 726 726 725 725 725 725 725 725 725 725 725 725 725 (97 s)
+    FAIL scan_shift: chains 9 of 16 failed; lengths 726 726 726 726 726 725 725 725 725 725 725 725 725 725 725 725 (95 s)
     checks: the fault was caught, as it must be
-    PASS idle power ratio 5.3% (limit 15%), 1.679 of 31.701 mW at TT, with parasitics (469 s)
-    FAIL idle power ratio 69.7% (limit 15%), 25.082 of 36.010 mW at TT, with parasitics (499 s)
+    PASS idle power ratio 5.3% (limit 15%), 1.679 of 31.701 mW at TT, with parasitics (407 s)
+    FAIL idle power ratio 69.7% (limit 15%), 25.082 of 36.010 mW at TT, with parasitics (373 s)
     checks: the fault was caught, as it must be
 
 Each own check's FAIL line is that check on its scripted bad input, which must fail. The floorplan
 check's fault copy of the final database has a broken chain, a chain without its scan_mode gate
 and a signal wire on M8. The sign-off run compared the committed views with the ones just built
 (rebuilt), the outline with its goals (goals) and the main figures with runs/signoff.csv (record),
-and all passed. The record run before it, from the empty build, gave SIGNOFF FAIL (25 passed;
-failed: slack, clocks). The whole record is runs/r08_closure.rst.
+and all passed. `signoff run signoff/mimas_odc.toml --release` on the same build gave
+`SIGNOFF PASS mimas_odc: 30 passed; not applicable: frozen, antenna, levels, faults`, as a release
+(its report says so), with nothing open. At a release the clock gate testbench does not count, and
+the main testbench alone catches 28 of 30 mutants and 17 of 20 in control logic (bars 26 and 14).
+The whole record is runs/r09_release.rst; the closure that led to it is runs/r08_closure.rst.
 
 ## Running
 
@@ -112,9 +114,9 @@ scan stitching, clock tree, global and detailed routing, fill, the hold ECO on t
 routes, the clock ECO for the port registers, timing reports in both modes, the layout picture, the
 GDS), builds the hand-off views (`make handoff`), then runs the whole
 `signoff run signoff/mimas_odc.toml` and, beside it, the project's own checks on the final netlist
-and routed database (`make -k checks-final`), and writes build/signoff/summary.txt. In r08 it took
-about 3 hours 35 minutes on 8 cores to GDS, 8 minutes for the views and 32 minutes for the sign-off
-run; detailed routing, in its stage and in the ECO, needs up to 31 GB of memory.
+and routed database (`make -k checks-final`), and writes build/signoff/summary.txt. In r09, from an
+empty build folder, it took 3 hours 34 minutes on 8 cores to GDS, 7 minutes for the views and 27
+minutes for the sign-off run, 4 hours 8 minutes in all; detailed routing, in its stage and in the ECO, needs up to 31 GB of memory.
 `SIGNOFF_ARGS=--record` renews runs/signoff.csv from the run.
 
 `make handoff` writes the views into build/handoff: the filled GDS, the abstract LEF, Liberty
@@ -184,9 +186,10 @@ doc/design_review.rst), the constraints of both
 modes, the fixed 50% outline, the 16 scan chains, the clock tree, routing with no overflow and no
 router violation, the hold ECO and the clock ECO, the GDS, the hand-off views, `make signoff` from
 an empty build (run r08, recorded in runs/signoff.csv) and the project's own checks on the final
-netlist and layout.
+netlist and layout, and release 1.0 (commit 93b387c, run r09 from a clean checkout, SIGNOFF PASS
+in `make signoff` and in `signoff run --release`).
 
-Open: release 1.0, whose run from a clean checkout has not been made. The clock tree spends about
+Open: the clock tree spends about
 150 ps of its 381 ps mean insertion delay in trunk repeaters and balance buffers; a trunk without
 repeaters lowered the mean by 55 ps at the clock-tree stage but brought a gate's clock-input slew
 within 1 ps of the limit at TT, so it is not in the flow yet (runs/r08_closure.rst). The reset
@@ -196,11 +199,26 @@ the tree. The standard-cell count stays well over the plan's 50,000. The timing 
 
 ## Release
 
-Release 1.0 has not been made. It is to be the commit whose `make signoff`, run from a clean
-checkout with an empty build folder, gives SIGNOFF PASS with the hand-off views built and equal to
-the committed ones, followed by `signoff run signoff/mimas_odc.toml --release` on that build. Run
-r08 was built from an empty folder at commit 6c8cc9f and finished on the same build at a later
-commit (see runs/r08_closure.rst), so it is not that run.
+**Release 1.0 is commit 93b387c, and it is signed off.** Run r09 (runs/r09_release.rst) cloned the
+repository, checked out 93b387c, linked build/ to an empty folder and ran `make signoff
+NUM_CORES=8`: SIGNOFF PASS (30 passed; not applicable: frozen, antenna, levels, faults), the four
+committed views equal to the ones just built, and every own check passing and failing on its
+scripted fault. `signoff run signoff/mimas_odc.toml --release` on that build gave SIGNOFF PASS with
+nothing open. The targets table above holds that run's figures: lookup latency 4 cycles, idle
+ratio 5.3%, SLVT share 0.09% (71 cells), setup +20.9 ps at SS, hold +3.3 ps at FF.
+
+Closed at 1.0: everything under Status (Closed) but the band unit bench, added after it. Open at
+1.0: the items under Status (Open), none of which
+is a sign-off item, and these checks that were not made or not made in full: drc ran on 85 of the
+die's 425 windows, as the command draws them; the rtl equivalence check rests 92 of its 36,791
+compare points on 20,000 random cycles rather than a proof; the power and IR-drop figures rest on
+the SRAM's typical-only view and are estimates; the timing models leave out the derates.
+
+Commits after 93b387c add the band unit bench (`make saturate`, in CI), the hand-off guard faults
+(`make handoff-fault`) and the release record. They change no RTL, constraint, flow script, view,
+testbench of the sign-off configuration or the configuration itself, and the Makefile only gains
+targets that `make signoff` does not run, so they are not part of 1.0 and leave its result as it
+was.
 
 The hand-off is built by `make handoff` into build/handoff: mimas_odc.gds (the filled layout that
 sign-off judges), mimas_odc.lef, mimas_odc_SS.lib and mimas_odc_FF.lib, mimas_odc.v and
