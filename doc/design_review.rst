@@ -177,7 +177,9 @@ The mutant check passes. Of the mutants it draws, five survived the testbench al
 hold a clock gate open, which no port shows, and the clock gate testbench (the specification,
 section Verification) now catches them by the rules in section Clock gates. Two remain in the
 sign-off draw: one is shown equivalent, and the band unit bench of the same section catches the
-other outside the sign-off benches.
+other outside the sign-off benches. At a release the clock gate testbench does not count, so the three
+clock gate mutants stand as survivors there too: the release run of 1.0 (run r09) caught 28 of 30
+mutants and 17 of 20 in control logic with the main testbench alone, against bars of 26 and 14.
 
 .. list-table::
    :header-rows: 1
