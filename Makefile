@@ -97,7 +97,8 @@ define run_stage
 	echo "flow: $(1) done in $$seconds s"
 endef
 
-.PHONY: synth floorplan global-place place reports scan cts global-route route finish eco eco-clock gds handoff signoff checks-final final-latency final-floorplan final-xcheck final-shift final-power ci-flow check-floorplan check-floorplan-fault check-floorplan-slvt-fault check-floorplan-chain-fault check-floorplan-layer-fault clean-flow ci cases function early checks saturate handoff-fault
+# handoff-step-* targets are not phony, since make searches no pattern rule for a phony target
+.PHONY: final-views synth floorplan global-place place reports scan cts global-route route finish eco eco-clock gds handoff signoff checks-final final-latency final-floorplan final-xcheck final-shift final-power ci-flow check-floorplan check-floorplan-fault check-floorplan-slvt-fault check-floorplan-chain-fault check-floorplan-layer-fault clean-flow ci cases function early checks saturate handoff-fault
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
@@ -334,7 +335,7 @@ saturate:
 # The project's own checks on the final netlist and routed database, each with its scripted fault
 # Each is a target of its own, so that make -k runs them all.
 FINAL_CHECKS := build/checks_final
-FINAL_CHECK_TARGETS := final-latency final-floorplan final-xcheck final-shift final-power
+FINAL_CHECK_TARGETS := final-latency final-floorplan final-xcheck final-shift final-power final-views
 checks-final: $(FINAL_CHECK_TARGETS)
 
 final-latency: $(CLOCK_ECO_STAMP)
@@ -369,21 +370,37 @@ final-power: $(CLOCK_ECO_STAMP)
 	python3 scripts/idle_power.py --netlist $(OUT_DIR)/final.v --spef $(OUT_DIR)/final.spef --work $(FINAL_CHECKS)/power
 	@$(call expect_fail,python3 scripts/idle_power.py --netlist $(OUT_DIR)/final.v --spef $(OUT_DIR)/final.spef --fault --work $(FINAL_CHECKS)/power,$(FINAL_CHECKS)/power_fault.log)
 
-# Hand-off views from the final database, one openroad session a step
+# The timing models against the flat timing of the routed design at every port, then the uncorrected
+# write_timing_model output in their place, which must fail (it takes the flat figures of the first run)
+final-views: $(CLOCK_ECO_STAMP)
+	@mkdir -p $(FINAL_CHECKS)
+	python3 scripts/try_views.py --work $(FINAL_CHECKS)/views
+	@$(call expect_fail,python3 scripts/try_views.py --fault --work $(FINAL_CHECKS)/views,$(FINAL_CHECKS)/views_fault.log)
+
+# Hand-off views from the final database, one openroad session of two threads a step, NUM_CORES / 2
+# steps at a time
 # The layout step copies the GDS and SPEF and writes the netlists, the abstract LEF and the pin order,
-# then come a stand-alone SDC for each mode and a Liberty model at SS and at FF.
+# an SDC step writes a stand-alone SDC of each mode, a model step writes write_timing_model's model of
+# one mode at one corner and the flat timing of every port, and a views step corrects that model into
+# the early and the late model (see flow/handoff.tcl).
 HANDOFF_DIR ?= build/handoff
-HANDOFF_STEPS := layout sdc_func sdc_shift model_SS model_FF
+HANDOFF_CASES := func_SS func_FF shift_SS shift_FF
+HANDOFF_JOBS := $(shell echo $$(( $(NUM_CORES) / 2 > 1 ? $(NUM_CORES) / 2 : 1 )))
 handoff: $(GDS_STAMP) $(CLOCK_ECO_STAMP)
-	@mkdir -p $(HANDOFF_DIR)/logs
-	@for step in $(HANDOFF_STEPS); do \
-	  echo "handoff: $$step started"; \
-	  start=$$(date +%s); \
-	  $(STAGE_ENV) HANDOFF_DIR=$(HANDOFF_DIR) STEP=$$step $(OPENROAD) flow/handoff.tcl > $(HANDOFF_DIR)/logs/$$step.log 2>&1 || \
-	    { tail -40 $(HANDOFF_DIR)/logs/$$step.log; echo "handoff: $$step failed, see $(HANDOFF_DIR)/logs/$$step.log"; exit 1; }; \
-	  grep '^handoff: ' $(HANDOFF_DIR)/logs/$$step.log; \
-	  echo "handoff: $$step done in $$(( $$(date +%s) - start )) s"; \
-	done
+	@rm -rf $(HANDOFF_DIR)/logs; mkdir -p $(HANDOFF_DIR)/logs
+	@$(MAKE) --no-print-directory -O -j $(HANDOFF_JOBS) $(addprefix handoff-step-views_,$(HANDOFF_CASES)) handoff-step-sdc_func handoff-step-sdc_shift
+
+define handoff_step
+	@start=$$(date +%s); \
+	$(STAGE_ENV) HANDOFF_DIR=$(HANDOFF_DIR) STEP=$(@:handoff-step-%=%) $(OPENROAD) flow/handoff.tcl > $(HANDOFF_DIR)/logs/$(@:handoff-step-%=%).log 2>&1 || \
+	  { tail -40 $(HANDOFF_DIR)/logs/$(@:handoff-step-%=%).log; echo "handoff: $(@:handoff-step-%=%) failed, see $(HANDOFF_DIR)/logs/$(@:handoff-step-%=%).log"; exit 1; }; \
+	grep '^handoff: ' $(HANDOFF_DIR)/logs/$(@:handoff-step-%=%).log; \
+	echo "handoff: $(@:handoff-step-%=%) done in $$(( $$(date +%s) - start )) s"
+endef
+$(addprefix handoff-step-views_,$(HANDOFF_CASES)): handoff-step-views_%: handoff-step-model_% handoff-step-layout
+	$(handoff_step)
+handoff-step-%:
+	$(handoff_step)
 
 # Guards in flow/handoff.tcl, each made to fail once: the layout step on database copies where VDD
 # has a pin shape on M8 and where cur_tready has one inside the die, and the SS model step on a copy
@@ -407,7 +424,7 @@ handoff-fault: $(GDS_STAMP) $(CLOCK_ECO_STAMP)
 	@rm -rf $(HANDOFF_FAULT_DIR)/driver; mkdir -p $(HANDOFF_FAULT_DIR)/driver/constraints $(HANDOFF_FAULT_DIR)/driver/views
 	@ln -s $(CURDIR)/flow $(HANDOFF_FAULT_DIR)/driver/flow
 	@grep -v '^set_driving_cell ' constraints/func.sdc > $(HANDOFF_FAULT_DIR)/driver/constraints/func.sdc
-	@cd $(HANDOFF_FAULT_DIR)/driver && TOP=$(TOP) OUT_DIR=$(CURDIR)/$(OUT_DIR) NUM_CORES=$(NUM_CORES) HANDOFF_DIR=views STEP=model_SS \
+	@cd $(HANDOFF_FAULT_DIR)/driver && TOP=$(TOP) OUT_DIR=$(CURDIR)/$(OUT_DIR) NUM_CORES=$(NUM_CORES) HANDOFF_DIR=views STEP=model_func_SS \
 	  $(OPENROAD) flow/handoff.tcl > model.log 2>&1; status=$$?; grep '^handoff: ERROR' model.log; \
 	if [ $$status -ne 1 ] || ! grep -q '^handoff: ERROR constraints/func.sdc has no set_driving_cell' model.log; then \
 	  echo "handoff-fault: the model step did not stop on an SDC without set_driving_cell, see $(HANDOFF_FAULT_DIR)/driver/model.log"; exit 1; fi

@@ -8,15 +8,17 @@ two streams cross the fabric to a DMA channel on its north side. This guide tell
 top must provide around it. The ports, packets and registers are specified in the interface
 specification, and the function in the specification.
 
-These notes describe release 1.0 (commit 93b387c). Its release run, r09, rebuilt the block from a
-clean checkout and gave the same layout, views and figures as run r08, so a figure marked run r08
-below holds for release 1.0 as well.
+These notes describe release 1.0.1. Its layout, netlists, GDS, SPEF, abstract and
+pin order are those of release 1.0 (commit 93b387c), and it replaces release 1.0's two timing models
+with the eight below. Release 1.0's run, r09, rebuilt the block from a clean checkout and gave the
+same layout, views and figures as run r08, so a figure marked run r08 below holds for both
+releases.
 
 Views
 =====
 
 `make handoff` builds the views from the final database of `make signoff` into build/handoff, and
-`make signoff` builds them before every sign-off run. The abstract, the two timing models and the
+`make signoff` builds them before every sign-off run. The abstract, the eight timing models and the
 pin order are also committed in views/, and the sign-off run requires them to equal the ones just
 built.
 
@@ -33,9 +35,11 @@ built.
    * - LEF abstract
      - mimas_odc.lef, also in views/
      - Placement and routing at the top
-   * - Liberty, SS and FF
-     - mimas_odc_SS.lib and mimas_odc_FF.lib, also in views/
-     - Timing at the top, functional mode, each corner written in a session of its own
+   * - Liberty, early and late, SS and FF, functional and shift mode
+     - mimas_odc_<mode>_<corner>_min.lib and mimas_odc_<mode>_<corner>_max.lib, mode func or
+       shift, corner SS or FF, also in views/
+     - Timing at the top: the early model (min) for hold, the late one (max) for setup, with the
+       block's on-chip variation; see Timing models
    * - Pin order
      - mimas_odc.pins.txt, also in views/
      - Every pin with its direction, side, layer, position and order along its edge
@@ -129,32 +133,72 @@ hand-off SDC names the register whose clock pin stands for that mean, as its ref
 Every input is characterized with a BUFx4_ASAP7_75t_L driver, and every output with a 5 fF load
 except the north ones. In scan shift, every port has a fifth of the 5.0 ns period.
 
-The timing models are written without the block's 5% on-chip variation and without drivers or
-loads, since OpenSTA's model writer leaves derates out and would count a driver into every arc.
-Each clock-to-output arc carries the late arrival only. Against the block's own flat timing of the
-same paths (scripts/try_views.py on the views of run r08), the models are optimistic by these
-amounts:
+Timing models
+=============
 
-.. list-table::
-   :header-rows: 1
+Each mode has an early and a late model at SS and at FF. Both carry the block's on-chip variation
+as its SDC states it (5% on cells and nets, 10% on the SRAMs): the early model times every path
+inside the block early and the late one late, as the block's own sign-off does, on the input setup
+and hold arcs, the clock-to-output arcs, the input-to-output arcs and the clock tree path arcs
+(max_clock_tree_path late, min_clock_tree_path early). The early model has the early
+clock-to-output and input-to-output arrivals, the late model the late ones, and both have the same
+setup, hold and clock tree arcs. Read them with -min and -max, so that hold takes the early model
+and setup the late one, and keep your own derates off the block's instance, since the models carry
+its variation already:
 
-   * - Arc
-     - SS
-     - FF
-   * - Input setup and hold
-     - 22 to 31 ps
-     - 13 to 17 ps
-   * - Clock to output, late
-     - 25 to 27 ps
-     - 14 to 15 ps
-   * - Clock to output, early
-     - 38 to 46 ps
-     - 21 to 25 ps
+.. code-block:: tcl
 
-Without the derates the input arcs equal flat timing, and the late output arcs lie within 0.5 ps.
-Keep that much margin at the top, in particular for hold at the north and west inputs and at the
-loads of the east and north outputs. scan_out has no arc in the functional models, since scan_mode
-is held low there.
+   read_liberty -min mimas_odc_func_SS_min.lib
+   read_liberty -max mimas_odc_func_SS_max.lib
+   # ... link the chip, which instantiates the block as u_mimas ...
+   set_timing_derate -early -cell_delay 1.0 [get_cells u_mimas]
+   set_timing_derate -late -cell_delay 1.0 [get_cells u_mimas]
+   set_propagated_clock [all_clocks]
+
+With several corners in one session, give each read_liberty its -corner. Propagate the clock at the
+top: with an ideal clock, OpenSTA takes the block's clock tree path out of every clock-to-output
+arc.
+
+Every arc is a table of the transitions at the block's pins: setup and hold of the clock pin's and
+the data pin's transition (3 by 3), clock-to-output of the clock pin's transition and the load,
+input-to-output of the input pin's transition and the load, and the clock tree path of the clock
+pin's transition. OpenSTA's write_timing_model writes the arcs without variation, with an ideal
+edge at every input and the late arrival only, so flow/handoff.tcl corrects its model arc by arc
+to the block's flat timing of the same database with its SPEF. It times every port of the flat
+design at six calibration points: the characterization point (BUFx4_ASAP7_75t_L on every input,
+5 fF on every port but the north ones, which take 10 fF), BUFx16f_ASAP7_75t_L and
+BUFx2_ASAP7_75t_L on the data inputs alone and on clk alone, and four times the loads on the
+outputs alone. It then times a top that reads the uncorrected model at the same points, and each
+table takes the flat figure less the top's figure at the transitions and loads of those points, plus
+a guard of 1.0 ps towards pessimism, which covers the tables' course between and beyond the points.
+The transition tables of the outputs are the model writer's.
+
+The shift models are written with scan_en and scan_mode free, where the shift SDC holds them high,
+so that the chip's scan timing has their arcs: scan_en to the scan flops and clock gates,
+scan_mode through the gates of the synchronized reset to the registers and, combinationally, to
+scan_out. They also hold the
+functional inputs' arcs to the flops' data pins at 200 MHz, which shift does not use. The
+functional models have no scan_en, scan_mode or scan_out arcs, since the functional SDC holds scan
+off.
+
+Correlation
+-----------
+
+scripts/try_views.py times every signal port, in both modes at SS and FF, on the routed design with
+its SPEF and on a top that reads the views as above, both with the mode's derates, and compares
+each arc: input setup and hold, clock-to-output late and early, input-to-output late and early,
+and the clock tree path late and early, each for a rise and a fall. It does so at the
+characterization point and at a further point that no calibration used, BUFx12f_ASAP7_75t_L on
+every input and twice every load. An arc is optimistic where the top's slack is larger than the
+flat design's; the check fails on any optimistic arc, on any arc more than 10 ps pessimistic and on
+a port timed on one side only. It runs among the own checks of `make signoff`, and fails on the
+uncorrected write_timing_model output.
+
+What was not checked: loads other than once and twice the SDC's, drivers other than those named
+here, and so the tables beyond four times the loads and beyond the strong and weak drivers, where
+they run on linearly; the output transition tables, which are the model writer's without variation;
+a top with derates other than the block's own; and several corners in one session, which OpenSTA
+reads with -corner on each read_liberty but which no scripted check runs.
 
 Power
 =====

@@ -1,11 +1,12 @@
 # Hand-off views
 source flow/settings.tcl
+source flow/port_timing.tcl
 set top $::env(TOP)
 set out_dir $::env(OUT_DIR)
 set handoff_dir $::env(HANDOFF_DIR)
 set work_dir $handoff_dir/work
 file mkdir $work_dir
-lassign [split $::env(STEP) _] step variant
+lassign [split $::env(STEP) _] step mode corner
 # Two threads are enough, since reading the database and the parasitics takes most of each step.
 set_thread_count 2
 
@@ -244,7 +245,6 @@ proc read_layout {out_dir corners} {
 # names the register nearest the mean clock arrival at every corner loaded, so all three are read,
 # and write_sdc then gives that register as a plain -reference_pin, with every figure as a number.
 if {$step eq "sdc"} {
-  set mode $variant
   read_layout $out_dir {SS TT FF}
   set ::clock_tree_built 1
   read_sdc constraints/$mode.sdc
@@ -278,48 +278,45 @@ if {$step eq "sdc"} {
   exit 0
 }
 
-# Liberty timing model of one corner in functional mode
-if {$step eq "model"} {
-  set corner $variant
-  read_layout $out_dir $corner
+# Liberty timing models of one mode at one corner
+# The chip reads an early and a late model of each corner, with read_liberty -min and -max, and
+# times hold with the first and setup with the second. Both must carry the block's on-chip variation
+# as constraints/<mode>.sdc states it, and follow the driver and the load that the chip gives a port.
+# OpenSTA's write_timing_model gives none of that: it sets the SDC's derates aside while it works,
+# writes the late clock-to-output and input-to-output arrivals only, characterizes every input with
+# an ideal edge and would count a port's driving cell into every arc. So the model step writes the
+# tool's model without drivers or loads and times every port of the flat design at the calibration
+# points below, and the views step corrects that model arc by arc to the flat timing.
 
-  # Read the functional constraints without their driving cells and loads
-  # write_timing_model keeps a port's driving cell, the clock port's too, in every arc (about 25 ps),
-  # and OpenSTA has no command that takes a driving cell away again. It sets the loads aside, but the
-  # parasitics keep the load they were first reduced with, so an output table would count the SDC's
-  # load twice (7.5 ps at 5 fF at SS in r07). The model therefore reads a copy of constraints/func.sdc
-  # without set_driving_cell and set_load. Its inputs see an ideal edge and its outputs a table of load.
-  set text [read [set handle [open constraints/func.sdc]]]
-  close $handle
-  set kept {}
-  set command ""
-  set dropped {}
-  foreach line [split $text \n] {
-    append command $line \n
-    if {![info complete $command]} continue
-    if {[regexp {^\s*(set_driving_cell|set_load)\M} $command -> name]} {
-      lappend dropped $name
-    } else {
-      append kept $command
-    }
-    set command ""
-  }
-  if {"set_driving_cell" ni $dropped || "set_load" ni $dropped} {
-    puts "handoff: ERROR constraints/func.sdc has no set_driving_cell or no set_load to drop"
+# Constraints that a model is written with, see port_timing::model_sdc
+proc model_constraints {mode work_dir} {
+  set names [port_timing::model_sdc constraints/$mode.sdc $mode $work_dir/${mode}_for_model.sdc]
+  if {"set_driving_cell" ni $names || "set_load" ni $names} {
+    puts "handoff: ERROR constraints/$mode.sdc has no set_driving_cell or no set_load to drop"
     exit 1
   }
-  set handle [open $work_dir/func_for_model.sdc w]
-  puts -nonewline $handle $kept
-  close $handle
-  puts "handoff: dropped [llength $dropped] commands from constraints/func.sdc: [lsort -unique $dropped]"
-  set ::clock_tree_built 1
-  read_sdc $work_dir/func_for_model.sdc
+  puts "handoff: dropped commands from constraints/$mode.sdc: [join $names {, }]"
+  return $work_dir/${mode}_for_model.sdc
+}
+
+# Calibration points, each with its data input driver, clock driver and output load scale: the
+# characterization point (the SDC's driving cell and loads), a stronger and a weaker driver on the
+# data inputs alone and on the clock input alone, which give each arc its course against the
+# transition at its input pins, and four times the loads on the outputs alone, which gives an output
+# arc its course against the load
+set strong_driver BUFx16f_ASAP7_75t_L
+set weak_driver BUFx2_ASAP7_75t_L
+set load_scale 4.0
+set calibration_points [list characterization {} {} 1.0 data_strong $strong_driver {} 1.0 \
+  data_weak $weak_driver {} 1.0 clock_strong {} $strong_driver 1.0 clock_weak {} $weak_driver 1.0 load {} {} $load_scale]
+
+if {$step eq "model"} {
+  read_layout $out_dir $corner
+  model_constraints $mode $work_dir
 
   # Write the model
-  # write_timing_model sets the SDC's port delays, loads and derates aside while it works, so the
-  # arcs are the corner's own delays, without on-chip variation, and outputs are tables of load.
-  write_timing_model -library_name ${top}_$corner -cell_name $top $work_dir/${top}_$corner.lib
-  set model [read [set handle [open $work_dir/${top}_$corner.lib]]]
+  write_timing_model -library_name ${top}_${mode}_${corner} -cell_name $top $work_dir/${top}_${mode}_${corner}_written.lib
+  set model [read [set handle [open $work_dir/${top}_${mode}_${corner}_written.lib]]]
   close $handle
 
   # Give the model the die's area, which the block takes at the top
@@ -354,13 +351,264 @@ if {$step eq "model"} {
     lappend maps "  voltage_map ($name, $value);"
   }
   regsub {\n(\s*nom_voltage\s*:[^\n]*\n)} $model "\n\\1[join $maps \n]\n" model
+  set handle [open $work_dir/${top}_${mode}_${corner}_uncorrected.lib w]
+  puts -nonewline $handle $model
+  close $handle
+  set counts [lmap type {setup_rising hold_rising rising_edge combinational} {regexp -all "timing_type : $type;" $model}]
+  puts "handoff: $mode $corner model as written, [join [lmap type {setup hold clock-to-output input-to-output} count $counts {list $count $type}] {, }] arcs, area $area um2, supplies [lmap {name type value} $supplies {set name}]"
 
-  set setup [regexp -all {timing_type : setup_rising;} $model]
-  set hold [regexp -all {timing_type : hold_rising;} $model]
-  set outputs [regexp -all {timing_type : rising_edge;} $model]
-  write_text $handoff_dir/${top}_$corner.lib \
-    "/* Generated by flow/handoff.tcl from the routed database and its SPEF at $corner in mode func. Do not edit. */" $model
-  puts "handoff: $corner model with $setup setup arcs, $hold hold arcs, $outputs clock-to-output arcs, area $area um2, supplies [lmap {name type value} $supplies {set name}]"
+  # Time every port of the flat design, derates on, at the calibration points
+  set ports [port_timing::sdc_ports constraints/$mode.sdc]
+  foreach {point data_driver clock_driver scale} $calibration_points {
+    set described [port_timing::drive_and_load $ports $data_driver $clock_driver $scale $out_dir/final.spef outputs]
+    set figures [port_timing::measure]
+    port_timing::write $work_dir/flat_${mode}_${corner}_$point.txt $figures
+    puts "handoff: flat timing at the $point point, $described: [llength $figures] figures"
+  }
+  exit 0
+}
+
+# Delay and check tables of a Liberty model written by write_timing_model, in order of appearance
+# Returns a list of {start end pin related sense type kind index values}: the character range of the
+# table from its first line to its closing brace, the pin, the timing group's related pin, sense and
+# type, the table (cell_rise, cell_fall, rise_constraint or fall_constraint), and its load index
+# (empty for a scalar) and values. Transition tables are left out, since on-chip variation derates
+# delays, not slews.
+proc model_tables {model} {
+  set tables {}
+  set pin ""
+  set start -1
+  set offset 0
+  foreach line [split $model \n] {
+    set length [string length $line]
+    if {[regexp {^    pin\("([^"]+)"\) \{$} $line -> pin]} {
+    } elseif {$line eq "      timing() \{"} {
+      lassign {} related sense type
+    } elseif {[regexp {^        related_pin : "([^"]+)";$} $line -> related]} {
+    } elseif {[regexp {^        timing_sense : (\S+);$} $line -> sense]} {
+    } elseif {[regexp {^        timing_type : (\S+);$} $line -> type]} {
+    } elseif {[regexp {^        (cell_rise|cell_fall|rise_constraint|fall_constraint)\(\S+\) \{$} $line -> kind]} {
+      set start $offset
+      set index {}
+      set values {}
+    } elseif {$start >= 0 && [regexp {^          index_1\("([^"]+)"\);$} $line -> text]} {
+      set index [lmap value [split $text ,] {string trim $value}]
+    } elseif {$start >= 0 && [regexp {^          values\("([^"]+)"\);$} $line -> text]} {
+      set values [lmap value [split $text ,] {string trim $value}]
+    } elseif {$start >= 0 && $line eq "        \}"} {
+      lappend tables [list $start [expr {$offset + $length - 1}] $pin $related $sense $type $kind $index $values]
+      set start -1
+    }
+    incr offset [expr {$length + 1}]
+  }
+  return $tables
+}
+
+# Read figures written by port_timing::write into a dictionary keyed by {port arc rf}
+proc read_figures {file} {
+  set figures {}
+  set handle [open $file]
+  foreach line [split [string trim [read $handle]] \n] {
+    if {[llength $line] != 4 || ![string is double -strict [lindex $line 3]]} {
+      puts "handoff: ERROR unparsed line in $file: $line"
+      exit 1
+    }
+    dict set figures [lrange $line 0 2] [lindex $line 3]
+  }
+  close $handle
+  return $figures
+}
+
+# Text of a table with one or two indexes, rows along the first, both indexes sorted ascending
+proc table_text {kind template index_1 index_2 rows} {
+  set order [lsort -real -indices $index_1]
+  set index_1 [lmap i $order {lindex $index_1 $i}]
+  set rows [lmap i $order {lindex $rows $i}]
+  if {[llength $index_2]} {
+    set order [lsort -real -indices $index_2]
+    set index_2 [lmap i $order {lindex $index_2 $i}]
+    set rows [lmap row $rows {lmap i $order {lindex $row $i}}]
+  }
+  foreach index [list $index_1 $index_2] {
+    foreach a [lrange $index 0 end-1] b [lrange $index 1 end] {
+      if {$b - $a < 0.1} {
+        puts "handoff: ERROR the index [numbers $index] of a $kind table is not strictly ascending by 0.1 ps"
+        exit 1
+      }
+    }
+  }
+  set lines [list "        $kind\($template\) \{" "          index_1(\"[numbers $index_1]\");"]
+  if {[llength $index_2]} {
+    lappend lines "          index_2(\"[numbers $index_2]\");"
+  }
+  lappend lines "          values([join [lmap row $rows {string cat \" [numbers $row] \"}] {, }]);" "        \}"
+  return [join $lines \n]
+}
+
+proc numbers {values} {
+  return [join [lmap value $values {format %.5f $value}] {, }]
+}
+
+# Early and late models of one mode at one corner, corrected to the flat timing
+# The uncorrected model is read into a top that only wires the block to ports, with the mode's
+# derates on the top (not on the block). Every port is timed there as in the model step at each
+# calibration point, and the transition at each of the block's input pins is taken. An arc's table
+# then becomes the uncorrected value plus the flat figure less the top's figure (its shift), taken at
+# the pin transitions that the strong driver, the SDC's driver and the weak driver give, so that the
+# top times each port as the flat design does at those points and follows it between and beyond:
+#   setup and hold     3 by 3, the clock pin's transition by the data pin's, the shift at each pair
+#                      the sum of the clock point's and the data point's, less the characterization
+#                      point's, which is exact at the five points that set one of them
+#   clock to output    the clock pin's transition by the load
+#   input to output    the input pin's transition by the load
+#   clock tree path    the clock pin's transition
+# Along the load, the shift grows linearly from the characterization point's to the load point's at
+# four times the port's load, since the flat design derates the extra delay of a heavier load and
+# adds the delay of the wire from the block's driver to its pin, which the uncorrected table lacks.
+# The early model takes the early figures on its clock-to-output and input-to-output tables, the late
+# one the late, and both carry the same setup, hold and clock tree arcs. A guard, set below, makes
+# every arc that much pessimistic at the calibration points, for the rounding of the written values
+# and the course between and beyond them. scripts/try_views.py checks the models at the
+# characterization point and at twice the loads with a driver between the strong and the SDC's.
+set guard 1.0
+if {$step eq "views"} {
+  foreach lef [physical_libraries] {
+    read_lef $lef
+  }
+  read_lef $handoff_dir/$top.lef
+  foreach library [corner_libraries $corner] {
+    read_liberty $library
+  }
+  set uncorrected $work_dir/${top}_${mode}_${corner}_uncorrected.lib
+  read_liberty $uncorrected
+  port_timing::link_top $top $work_dir/${mode}_${corner}_top.v
+  port_timing::top_constraints constraints/$mode.sdc u_block
+  set ports [port_timing::sdc_ports constraints/$mode.sdc]
+  set loads [port_timing::loads $ports]
+  set shifts {}
+  set slews {}
+  foreach {point data_driver clock_driver scale} $calibration_points {
+    set described [port_timing::drive_and_load $ports $data_driver $clock_driver $scale {} outputs]
+    set figures [port_timing::measure]
+    port_timing::write $work_dir/top_${mode}_${corner}_$point.txt $figures
+    set flat [read_figures $work_dir/flat_${mode}_${corner}_$point.txt]
+    foreach figure $figures {
+      set key [lrange $figure 0 2]
+      if {![dict exists $flat $key]} {
+        puts "handoff: ERROR the top times [join $key] at the $point point, the flat design does not"
+        exit 1
+      }
+      dict set shifts $point $key [expr {[dict get $flat $key] - [lindex $figure 3]}]
+    }
+    foreach key [dict keys $flat] {
+      if {![dict exists $shifts $point $key]} {
+        puts "handoff: ERROR the flat design times [join $key] at the $point point, the uncorrected model does not"
+        exit 1
+      }
+    }
+    foreach slew [port_timing::pin_slews u_block] {
+      dict set slews $point [lrange $slew 0 1] [lindex $slew 2]
+    }
+    puts "handoff: the uncorrected $mode $corner model in a top at the $point point, $described"
+  }
+
+  set handle [open $uncorrected]
+  set model [read $handle]
+  close $handle
+  if {![regexp {lu_table_template\(template_1\) \{\s*variable_1 : total_output_net_capacitance;\s*index_1\("([^"]+)"\);} $model -> load_index]} {
+    puts "handoff: ERROR the uncorrected model has no load template template_1"
+    exit 1
+  }
+  set templates [join [list \
+    "  lu_table_template(check_slews) \{" "    variable_1 : related_pin_transition;" "    variable_2 : constrained_pin_transition;" \
+    "    index_1(\"1.00000, 2.00000, 3.00000\");" "    index_2(\"1.00000, 2.00000, 3.00000\");" "  \}" \
+    "  lu_table_template(slew_load) \{" "    variable_1 : input_net_transition;" "    variable_2 : total_output_net_capacitance;" \
+    "    index_1(\"1.00000, 2.00000, 3.00000\");" "    index_2(\"$load_index\");" "  \}" \
+    "  lu_table_template(slew) \{" "    variable_1 : input_net_transition;" "    index_1(\"1.00000, 2.00000, 3.00000\");" "  \}"] \n]
+  set tables [model_tables $model]
+  set used {}
+  foreach side {early late} {
+    set text $model
+    set count 0
+    # Replace from the end, so that the ranges ahead stay valid
+    foreach table [lreverse $tables] {
+      lassign $table start end pin related sense type kind index values
+      set rf [expr {[string match *rise* $kind] ? "rise" : "fall"}]
+      switch $type {
+        setup_rising - hold_rising { set arc [string map {_rising {}} $type] }
+        rising_edge { set arc $side }
+        combinational { set arc comb_$side:$related }
+        min_clock_tree_path { set arc tree_early }
+        max_clock_tree_path { set arc tree_late }
+        default {
+          puts "handoff: ERROR the model has a $type arc at $pin, which the correction does not know"
+          exit 1
+        }
+      }
+      if {$type in {combinational min_clock_tree_path max_clock_tree_path} && $sense ne "positive_unate"} {
+        puts "handoff: ERROR the $type arc at $pin is $sense, which the correction does not know"
+        exit 1
+      }
+      set key [list $pin $arc $rf]
+      set shift {}
+      foreach point [dict keys $shifts] {
+        if {![dict exists $shifts $point $key]} {
+          puts "handoff: ERROR no figure for the $arc $rf arc of $pin at the $point point"
+          exit 1
+        }
+        dict set shift $point [dict get $shifts $point $key]
+      }
+      dict set used $key 1
+      set pad [expr {[string match *early* $arc] ? -$guard : $guard}]
+
+      # The transitions that index the table, at the stronger driver, the characterization point and the
+      # weaker driver, and the shifts there, with the separable sum at the pairs that no point sets
+      set clock_points {clock_strong characterization clock_weak}
+      set data_points {data_strong characterization data_weak}
+      set clock_rf [expr {$arc in {setup hold late early} ? "rise" : $rf}]
+      set clock_slews [lmap point $clock_points {dict get $slews $point [list clk $clock_rf]}]
+      if {$arc in {setup hold} || [string match comb* $arc]} {
+        set data_pin [expr {[string match comb* $arc] ? $related : $pin}]
+        set data_slews [lmap point $data_points {dict get $slews $point [list $data_pin $rf]}]
+      }
+      set middle [dict get $shift characterization]
+      if {$arc in {setup hold}} {
+        set rows [lmap clock $clock_points {
+          lmap data $data_points {expr {$values + [dict get $shift $clock] + [dict get $shift $data] - $middle + $pad}}
+        }]
+        set new [table_text $kind check_slews $clock_slews $data_slews $rows]
+      } elseif {[string match tree* $arc]} {
+        set new [table_text $kind slew $clock_slews {} [list [lmap clock $clock_points {expr {$values + [dict get $shift $clock] + $pad}}]]]
+      } else {
+        set load [dict get $loads $pin]
+        set slope [expr {([dict get $shift load] - [dict get $shift characterization]) / (($load_scale - 1) * $load)}]
+        set base [lmap value $values at $index {expr {$value + $slope * ($at - $load) + $pad}}]
+        set points [expr {[string match comb* $arc] ? $data_points : $clock_points}]
+        set rows [lmap point $points {set shifted [dict get $shift $point]; lmap value $base {expr {$value + $shifted}}}]
+        set new [table_text $kind slew_load [expr {[string match comb* $arc] ? $data_slews : $clock_slews}] $index $rows]
+      }
+      set text [string replace $text $start $end $new]
+      incr count
+    }
+    if {![regsub {library \(([^)]+)\)} $text "library (\\1_[dict get {early min late max} $side])" text]
+        || ![regsub {(\n  lu_table_template\(template_1\) \{[^\}]*\}\n)} $text "\\1$templates\n" text]} {
+      puts "handoff: ERROR the uncorrected model has no library name or no template_1 to follow"
+      exit 1
+    }
+    set name ${top}_${mode}_${corner}_[dict get {early min late max} $side]
+    write_text $handoff_dir/$name.lib \
+      "/* Generated by flow/handoff.tcl: the $side model of mode $mode at $corner, written by write_timing_model from the routed database and its SPEF and corrected to its flat timing with on-chip variation. Do not edit. */" $text
+    puts "handoff: $name with $count tables corrected"
+  }
+  dict for {key value} [dict get $shifts characterization] {
+    if {![dict exists $used $key]} {
+      puts "handoff: ERROR the flat design times [join $key] but the model has no such arc"
+      exit 1
+    }
+  }
+  set largest [lindex [lsort -real -decreasing -index 1 [lmap {key value} [dict get $shifts characterization] {list $key [expr {abs($value)}]}]] 0]
+  puts [format "handoff: the largest correction at the characterization point %+.2f ps, at %s" \
+    [dict get $shifts characterization [lindex $largest 0]] [join [lindex $largest 0]]]
   exit 0
 }
 

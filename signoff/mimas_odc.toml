@@ -48,12 +48,37 @@ committed = "views/mimas_odc.lef"
 built = "build/handoff/mimas_odc.lef"
 
 [[rebuilt]]
-committed = "views/mimas_odc_SS.lib"
-built = "build/handoff/mimas_odc_SS.lib"
+committed = "views/mimas_odc_func_SS_min.lib"
+built = "build/handoff/mimas_odc_func_SS_min.lib"
 
 [[rebuilt]]
-committed = "views/mimas_odc_FF.lib"
-built = "build/handoff/mimas_odc_FF.lib"
+committed = "views/mimas_odc_func_SS_max.lib"
+built = "build/handoff/mimas_odc_func_SS_max.lib"
+
+[[rebuilt]]
+committed = "views/mimas_odc_func_FF_min.lib"
+built = "build/handoff/mimas_odc_func_FF_min.lib"
+
+[[rebuilt]]
+committed = "views/mimas_odc_func_FF_max.lib"
+built = "build/handoff/mimas_odc_func_FF_max.lib"
+
+[[rebuilt]]
+committed = "views/mimas_odc_shift_SS_min.lib"
+built = "build/handoff/mimas_odc_shift_SS_min.lib"
+
+[[rebuilt]]
+committed = "views/mimas_odc_shift_SS_max.lib"
+built = "build/handoff/mimas_odc_shift_SS_max.lib"
+
+[[rebuilt]]
+committed = "views/mimas_odc_shift_FF_min.lib"
+built = "build/handoff/mimas_odc_shift_FF_min.lib"
+
+[[rebuilt]]
+committed = "views/mimas_odc_shift_FF_max.lib"
+built = "build/handoff/mimas_odc_shift_FF_max.lib"
+
 
 [[rebuilt]]
 committed = "views/mimas_odc.pins.txt"

@@ -119,14 +119,18 @@ empty build folder, it took 3 hours 34 minutes on 8 cores to GDS, 7 minutes for 
 minutes for the sign-off run, 4 hours 8 minutes in all; detailed routing, in its stage and in the ECO, needs up to 31 GB of memory.
 `SIGNOFF_ARGS=--record` renews runs/signoff.csv from the run.
 
-`make handoff` writes the views into build/handoff: the filled GDS, the abstract LEF, Liberty
-models at SS and FF, the netlists with and without physical-only cells, the SPEF, a stand-alone SDC
-for each mode and the pin order. The LEF, the two models and the pin order are committed in views/
-as generated files, and the sign-off run requires them to equal the ones just built.
-`python3 scripts/try_views.py --corner SS` (or FF) compares the models' arcs with flat timing.
+`make handoff` writes the views into build/handoff: the filled GDS, the abstract LEF, an early and
+a late Liberty model of each mode at SS and at FF, the netlists with and without physical-only
+cells, the SPEF, a stand-alone SDC for each mode and the pin order. Its openroad sessions take two
+threads each and run NUM_CORES / 2 at a time. The LEF, the eight models and the pin order are
+committed in views/ as generated files, and the sign-off run requires them to equal the ones just
+built. The models are write_timing_model's, corrected arc by arc to the block's flat timing with its
+on-chip variation (doc/integration.rst, Timing models). `python3 scripts/try_views.py` compares
+them with flat timing at every port; it is one of the own checks of `make signoff`.
 `make handoff-fault` makes three guards of flow/handoff.tcl fail once each: the layout step on
 copies of the final database where VDD has a pin shape on M8 and where cur_tready has one inside
-the die, and the SS model step on a copy of constraints/func.sdc without set_driving_cell. It is not
+the die, and the functional SS model step on a copy of constraints/func.sdc without
+set_driving_cell. It is not
 part of `make signoff`. The guards against the tool's own output (an abstract without obstructions,
 written constraints that still call a script, a model without area or without plain supply pins)
 have not been made to fail: no input of the project's brings those about.
@@ -148,6 +152,7 @@ input:
 | Four-state reset | scripts/xcheck.py | no control output unknown after reset, in Icarus, on the RTL or a netlist |
 | Scan shift | scripts/scan_shift.py | a pattern through each of the 16 chains of a netlist |
 | Idle power | scripts/idle_power.py | standard-cell power at TT in the stretched blank over that in the active window of the workload run, on a netlist with its parasitics |
+| Timing models | scripts/try_views.py | every arc of the eight hand-off models at every signal port, in a top that reads them, against the routed design with its SPEF, at the characterization point and at twice the loads with a stronger driver: none optimistic, none more than 10 ps pessimistic (`--fault` reads the uncorrected write_timing_model output instead) |
 
 The SDC limits no clock-path slew, so the project has no clock-slew script; `signoff` judges the
 clock slew. The block has a single level, so flat timing across a hierarchy does not apply.
@@ -172,7 +177,7 @@ $FLOW_HOME/platforms/asap7.
 | scripts/ | the project's own checks |
 | signoff/ | sign-off configuration and the locked limits |
 | doc/ | specification, interface specification, plan review, integration notes |
-| views/ | generated hand-off views: abstract LEF, Liberty at SS and FF, pin order |
+| views/ | generated hand-off views: abstract LEF, early and late Liberty of both modes at SS and FF, pin order |
 | runs/ | run table and records |
 
 ## Status
@@ -194,8 +199,7 @@ Open: the clock tree spends about
 repeaters lowered the mean by 55 ps at the clock-tree stage but brought a gate's clock-input slew
 within 1 ps of the limit at TT, so it is not in the flow yet (runs/r08_closure.rst). The reset
 synchronizer is clocked from the centre tap, which the clock ECO mends with SLVT buffers rather than
-the tree. The standard-cell count stays well over the plan's 50,000. The timing models leave out the
-5% derates (the integration notes give the margins).
+the tree. The standard-cell count stays well over the plan's 50,000.
 
 ## Release
 
