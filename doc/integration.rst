@@ -8,7 +8,7 @@ two streams cross the fabric to a DMA channel on its north side. This guide tell
 top must provide around it. The ports, packets and registers are specified in the interface
 specification, and the function in the specification.
 
-These notes describe release 1.0.1. Its layout, netlists, GDS, SPEF, abstract and
+These notes describe release 1.0.1 (commit d942c5d). Its layout, netlists, GDS, SPEF, abstract and
 pin order are those of release 1.0 (commit 93b387c), and it replaces release 1.0's two timing models
 with the eight below. Release 1.0's run, r09, rebuilt the block from a clean checkout and gave the
 same layout, views and figures as run r08, so a figure marked run r08 below holds for both
@@ -194,7 +194,66 @@ flat design's; the check fails on any optimistic arc, on any arc more than 10 ps
 a port timed on one side only. It runs among the own checks of `make signoff`, and fails on the
 uncorrected write_timing_model output.
 
-What was not checked: loads other than once and twice the SDC's, drivers other than those named
+In run r10, the release run of 1.0.1, it compared 9,504 arcs and found none optimistic. The
+pessimism in ps, the model's slack below the flat design's, over both modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - SS, characterization
+     - SS, further point
+     - FF, characterization
+     - FF, further point
+   * - Input setup
+     - +1.00
+     - +0.80 to +1.53
+     - +1.00
+     - +0.90 to +1.19
+   * - Input hold
+     - +1.00
+     - +0.80 to +1.63
+     - +1.00
+     - +0.93 to +1.32
+   * - Clock to output, late
+     - +1.01 to +1.06
+     - +0.55 to +1.85
+     - +1.01 to +1.05
+     - +0.68 to +1.77
+   * - Clock to output, early
+     - +0.98 to +1.01
+     - +0.59 to +1.57
+     - +0.97 to +1.00
+     - +0.39 to +1.36
+   * - Input to output, late (shift)
+     - +1.02 to +1.04
+     - +0.23 to +0.73
+     - +1.01 to +1.03
+     - +0.53 to +0.96
+   * - Input to output, early (shift)
+     - +0.99 to +1.01
+     - +1.38 to +2.26
+     - +0.99 to +1.00
+     - +1.13 to +1.55
+   * - Clock tree path, late
+     - +1.00
+     - +0.80 to +0.95
+     - +1.00
+     - +0.92 to +0.98
+   * - Clock tree path, early
+     - +1.00
+     - +1.16 to +1.37
+     - +1.00
+     - +1.11 to +1.17
+
+The uncorrected write_timing_model output, in the same run, was optimistic on all 9,504 arcs: by
+22 to 97 ps on the input setup arcs at SS (97 ps at scan_en in shift, which drives a large net), 31
+to 56 ps on the early clock-to-output arcs at SS, and 28 to 29 ps on the late clock tree path at SS.
+Its table is in the run record.
+
+The further point was used while the correction was worked out, to choose the calibration points
+and the guard, so it is not held out from it. What was not checked: loads other than once and twice
+the SDC's, drivers other than those named
 here, and so the tables beyond four times the loads and beyond the strong and weak drivers, where
 they run on linearly; the output transition tables, which are the model writer's without variation;
 a top with derates other than the block's own; and several corners in one session, which OpenSTA

@@ -114,3 +114,14 @@ with it.
      - 0
      - 82,994
      - 11,382.1 (routed, taps included)
+   * - `r10 <r10_release.rst>`_
+     - d942c5d (release 1.0.1)
+     - hand-off views and timing models on release 1.0's build (no flow stage ran); whole sign-off
+       run, then a release run
+     - +20.9
+     - 0
+     - +3.3
+     - 0
+     - 0
+     - 82,994
+     - 11,382.1 (routed, taps included)

@@ -9,11 +9,14 @@ frame leaves the same way on cur_*. Six lookup lanes read 24 single-port SRAM ba
 (fakeram7_128x64) every cycle of active video. The block is implemented flat in ASAP7 with the
 project's own Yosys and OpenROAD scripts.
 
-The design is **signed off** as **release 1.0, commit 93b387c**. Run r09 checked that commit out
-afresh and ran `make signoff NUM_CORES=8` with an empty build folder: SIGNOFF PASS, the hand-off
-views built and equal to the committed ones, and every own check passing and failing on its
-scripted fault. `signoff run signoff/mimas_odc.toml --release` on that build also gave SIGNOFF PASS
-(runs/r09_release.rst). The release build repeats run r08, the closure run, figure for figure. The
+The design is **signed off** as **release 1.0.1, commit d942c5d**. Its layout, netlists and GDS
+are those of release 1.0 (commit 93b387c), and its hand-off timing models carry the block's on-chip
+variation and its early arrivals, corrected to the block's flat timing. Run r10 ran
+`make signoff NUM_CORES=8` at d942c5d on release 1.0's build: SIGNOFF PASS, the hand-off views
+built and equal to the committed ones, and every own check passing and failing on its scripted
+fault; `signoff run signoff/mimas_odc.toml --release` on that build also gave SIGNOFF PASS
+(runs/r10_release.rst). Release 1.0's run, r09, built that layout from a clean checkout and an empty
+build folder and repeats run r08, the closure run, figure for figure (runs/r09_release.rst). The
 RTL is frozen at commit 03cda05.
 
 ![Routed layout of release 1.0 (run r09; the picture is byte for byte that of run r08)](runs/r08_final.png)
@@ -22,7 +25,8 @@ RTL is frozen at commit 03cda05.
 
 Figures are from run r09, the release run of 1.0 (commit 93b387c, built by `make signoff` from an
 empty build folder), unless another run is named; the sign-off figures are the command's own. Run
-r08, the closure run, gave the same figures.
+r08, the closure run, gave the same figures, and run r10 (release 1.0.1, on the same build) the same
+sign-off figures.
 
 | Target | Specification | Measured | Run or check |
 |---|---|---|---|
@@ -46,7 +50,8 @@ r08, the closure run, gave the same figures.
 | Scan | 16 chains, shift at 200 MHz | 16 chains of 726 and 725 flops, traced in the final database; a pattern shifts through every chain of the final netlist | r09, scripts/check_floorplan.tcl, scripts/scan_shift.py |
 | No control output unknown after reset (four-state, Icarus) | none | none on the RTL and on the final netlist | r09, scripts/xcheck.py |
 | Power, active video at TT | | 126.7 mW, of which 95.2 mW in the banks (1.5 mW a read, an estimate) | r09, signoff |
-| Sign-off | SIGNOFF PASS in every mode and corner | SIGNOFF PASS, 30 passed; N/A: frozen, antenna, levels, faults | r09, signoff |
+| Hand-off timing models against the block's flat timing | none optimistic, at most 10 ps pessimistic, at every port | none optimistic and +0.23 to +2.26 ps pessimistic over 9,504 arcs (both modes, SS and FF, early and late, at the characterization point and at twice the loads with a stronger driver); write_timing_model's own output up to 96.9 ps optimistic | r10, scripts/try_views.py |
+| Sign-off | SIGNOFF PASS in every mode and corner | SIGNOFF PASS, 30 passed; N/A: frozen, antenna, levels, faults | r09 and r10, signoff |
 
 The standard-cell count is well above the plan's estimate of 50,000. The lanes' interpolation and
 gain arithmetic take about 7,500 to 8,000 cells each, against 5,000 planned, and PREFETCH_BLOCKS is
@@ -54,8 +59,8 @@ already at its smallest accepted value (4).
 
 ## Sign-off summary
 
-`make signoff NUM_CORES=8` from a clean checkout of commit 93b387c with an empty build folder
-(run r09, release 1.0), with an empty pending list, wrote build/signoff/summary.txt:
+`make signoff NUM_CORES=8` at commit d942c5d on release 1.0's build (run r10, release 1.0.1), with
+an empty pending list, wrote build/signoff/summary.txt:
 
     Sign-off command:
     SIGNOFF PASS mimas_odc: 30 passed; not applicable: frozen, antenna, levels, faults
@@ -66,25 +71,30 @@ already at its smallest accepted value (4).
     check_floorplan: PASS
     check_floorplan: FAIL, 6 violations
     checks: the fault was caught, as it must be
-    PASS xcheck gates: no unknown control output in 373 cycles after reset (35 s)
-    FAIL xcheck gates_fault: 372 cycles with an unknown control output or valid data: pix_out_valid (29 s)
+    PASS xcheck gates: no unknown control output in 373 cycles after reset (44 s)
+    FAIL xcheck gates_fault: 372 cycles with an unknown control output or valid data: pix_out_valid (38 s)
     checks: the fault was caught, as it must be
-    PASS scan_shift: 16 chains shifted; lengths 726 726 726 726 726 725 725 725 725 725 725 725 725 725 725 725 (97 s)
-    FAIL scan_shift: chains 9 of 16 failed; lengths 726 726 726 726 726 725 725 725 725 725 725 725 725 725 725 725 (95 s)
+    PASS scan_shift: 16 chains shifted; lengths 726 726 726 726 726 725 725 725 725 725 725 725 725 725 725 725 (134 s)
+    FAIL scan_shift: chains 9 of 16 failed; lengths 726 726 726 726 726 725 725 725 725 725 725 725 725 725 725 725 (106 s)
     checks: the fault was caught, as it must be
-    PASS idle power ratio 5.3% (limit 15%), 1.679 of 31.701 mW at TT, with parasitics (407 s)
-    FAIL idle power ratio 69.7% (limit 15%), 25.082 of 36.010 mW at TT, with parasitics (373 s)
+    PASS idle power ratio 5.3% (limit 15%), 1.679 of 31.701 mW at TT, with parasitics (150 s)
+    FAIL idle power ratio 69.7% (limit 15%), 25.082 of 36.010 mW at TT, with parasitics (142 s)
+    checks: the fault was caught, as it must be
+    PASS try_views: no arc optimistic and none more than 10 ps pessimistic; 9504 arcs compared; least pessimism +0.23 ps at shift SS further scan_out[3] input to output, late rise; most +2.26 ps at shift SS further scan_out[3] input to output, early rise
+    FAIL try_views: 9504 arcs optimistic, 0 more than 10 ps pessimistic; 9504 arcs compared; least pessimism -96.85 ps at shift SS characterization scan_en input setup fall; most -0.20 ps at shift SS characterization scan_out[0] input to output, early fall
     checks: the fault was caught, as it must be
 
 Each own check's FAIL line is that check on its scripted bad input, which must fail. The floorplan
 check's fault copy of the final database has a broken chain, a chain without its scan_mode gate
-and a signal wire on M8. The sign-off run compared the committed views with the ones just built
-(rebuilt), the outline with its goals (goals) and the main figures with runs/signoff.csv (record),
-and all passed. `signoff run signoff/mimas_odc.toml --release` on the same build gave
+and a signal wire on M8, and the timing model check's fault is write_timing_model's uncorrected
+output. The sign-off run compared the ten committed views with the ones just built (rebuilt), the
+outline with its goals (goals) and the main figures with runs/signoff.csv (record), and all passed.
+`signoff run signoff/mimas_odc.toml --release` on the same build gave
 `SIGNOFF PASS mimas_odc: 30 passed; not applicable: frozen, antenna, levels, faults`, as a release
 (its report says so), with nothing open. At a release the clock gate testbench does not count, and
 the main testbench alone catches 28 of 30 mutants and 17 of 20 in control logic (bars 26 and 14).
-The whole record is runs/r09_release.rst; the closure that led to it is runs/r08_closure.rst.
+The whole record is runs/r10_release.rst; release 1.0's, from a clean checkout and an empty build,
+is runs/r09_release.rst, and the closure that led to it runs/r08_closure.rst.
 
 ## Running
 
@@ -117,6 +127,8 @@ GDS), builds the hand-off views (`make handoff`), then runs the whole
 and routed database (`make -k checks-final`), and writes build/signoff/summary.txt. In r09, from an
 empty build folder, it took 3 hours 34 minutes on 8 cores to GDS, 7 minutes for the views and 27
 minutes for the sign-off run, 4 hours 8 minutes in all; detailed routing, in its stage and in the ECO, needs up to 31 GB of memory.
+In r10, on a build whose stages were done, the views took 10.8 minutes (they now include the
+corrected models) and the sign-off run 34, 45 minutes in all.
 `SIGNOFF_ARGS=--record` renews runs/signoff.csv from the run.
 
 `make handoff` writes the views into build/handoff: the filled GDS, the abstract LEF, an early and
@@ -191,8 +203,10 @@ doc/design_review.rst), the constraints of both
 modes, the fixed 50% outline, the 16 scan chains, the clock tree, routing with no overflow and no
 router violation, the hold ECO and the clock ECO, the GDS, the hand-off views, `make signoff` from
 an empty build (run r08, recorded in runs/signoff.csv) and the project's own checks on the final
-netlist and layout, and release 1.0 (commit 93b387c, run r09 from a clean checkout, SIGNOFF PASS
-in `make signoff` and in `signoff run --release`).
+netlist and layout, release 1.0 (commit 93b387c, run r09 from a clean checkout, SIGNOFF PASS
+in `make signoff` and in `signoff run --release`), and release 1.0.1 (commit d942c5d, run r10: the
+timing models corrected to the block's flat timing, early and late, in both modes, and checked at
+every port).
 
 Open: the clock tree spends about
 150 ps of its 381 ps mean insertion delay in trunk repeaters and balance buffers; a trunk without
@@ -203,32 +217,42 @@ the tree. The standard-cell count stays well over the plan's 50,000.
 
 ## Release
 
-**Release 1.0 is commit 93b387c, and it is signed off.** Run r09 (runs/r09_release.rst) cloned the
-repository, checked out 93b387c, linked build/ to an empty folder and ran `make signoff
-NUM_CORES=8`: SIGNOFF PASS (30 passed; not applicable: frozen, antenna, levels, faults), the four
-committed views equal to the ones just built, and every own check passing and failing on its
-scripted fault. `signoff run signoff/mimas_odc.toml --release` on that build gave SIGNOFF PASS with
-nothing open. The targets table above holds that run's figures: lookup latency 4 cycles, idle
-ratio 5.3%, SLVT share 0.09% (71 cells), setup +20.9 ps at SS, hold +3.3 ps at FF.
+**Release 1.0.1 is commit d942c5d, and it is signed off.** It is release 1.0 with new timing
+models: the layout, the netlists, the GDS, the SPEF, the abstract LEF and the pin order are those of
+release 1.0, as run r10 found by comparing the views it built with release 1.0's byte for byte.
+Release 1.0's two models (mimas_odc_SS.lib and mimas_odc_FF.lib) left out the block's 5% on-chip
+variation and the early clock-to-output arrival and read 22 to 46 ps optimistic against the
+block's flat timing; release 1.0.1 has an early and a late model of each mode at SS and FF,
+corrected arc by arc to flat timing with the variation, none optimistic and at most 2.3 ps
+pessimistic at every port in run r10 (doc/integration.rst, Timing models). Run r10 ran
+`make signoff NUM_CORES=8` at d942c5d on release 1.0's build, so no flow stage ran again: SIGNOFF
+PASS, the ten committed views equal to the ones just built, every own check passing and failing on
+its scripted fault. `signoff run signoff/mimas_odc.toml --release` on that build gave SIGNOFF PASS
+with nothing open. Release 1.0.1 also carries the commits made after 1.0 that add the band unit
+bench (`make saturate`, in CI) and the hand-off guard faults (`make handoff-fault`), which change no
+design file.
 
-Closed at 1.0: everything under Status (Closed) but the band unit bench, added after it. Open at
-1.0: the items under Status (Open), none of which
-is a sign-off item, and these checks that were not made or not made in full: drc ran on 85 of the
-die's 425 windows, as the command draws them; the rtl equivalence check rests 92 of its 36,791
-compare points on 20,000 random cycles rather than a proof; the power and IR-drop figures rest on
-the SRAM's typical-only view and are estimates; the timing models leave out the derates.
+**Release 1.0 is commit 93b387c.** Run r09 (runs/r09_release.rst) cloned the repository, checked
+out 93b387c, linked build/ to an empty folder and ran `make signoff NUM_CORES=8`: SIGNOFF PASS (30
+passed; not applicable: frozen, antenna, levels, faults), the four committed views equal to the
+ones just built, and every own check passing and failing on its scripted fault. `signoff run
+signoff/mimas_odc.toml --release` on that build gave SIGNOFF PASS with nothing open. The targets
+table above holds that run's figures: lookup latency 4 cycles, idle ratio 5.3%, SLVT share 0.09%
+(71 cells), setup +20.9 ps at SS, hold +3.3 ps at FF.
 
-Commits after 93b387c add the band unit bench (`make saturate`, in CI), the hand-off guard faults
-(`make handoff-fault`) and the release record. They change no RTL, constraint, flow script, view,
-testbench of the sign-off configuration or the configuration itself, and the Makefile only gains
-targets that `make signoff` does not run, so they are not part of 1.0 and leave its result as it
-was.
+Open at 1.0.1: the items under Status (Open), none of which is a sign-off item, and these checks
+that were not made or not made in full: drc ran on 85 of the die's 425 windows, as the command
+draws them; the rtl equivalence check rests 92 of its 36,791 compare points on 20,000 random cycles
+rather than a proof; the power and IR-drop figures rest on the SRAM's typical-only view and are
+estimates; the timing models were checked at the characterization point and at one further point,
+which also served to choose their calibration points and guard, and not at other drivers or loads.
 
 The hand-off is built by `make handoff` into build/handoff: mimas_odc.gds (the filled layout that
-sign-off judges), mimas_odc.lef, mimas_odc_SS.lib and mimas_odc_FF.lib, mimas_odc.v and
-mimas_odc_lvs.v, mimas_odc.spef, mimas_odc_func.sdc and mimas_odc_shift.sdc, and mimas_odc.pins.txt.
-The LEF, the two models and the pin order are also in views/. How to use them is in the
-integration notes (doc/integration.rst).
+sign-off judges), mimas_odc.lef, the eight models mimas_odc_<mode>_<corner>_min.lib and
+mimas_odc_<mode>_<corner>_max.lib (mode func or shift, corner SS or FF), mimas_odc.v and
+mimas_odc_lvs.v, mimas_odc.spef, mimas_odc_func.sdc and mimas_odc_shift.sdc, and
+mimas_odc.pins.txt. The LEF, the eight models and the pin order are also in views/. How to use them
+is in the integration notes (doc/integration.rst).
 
 ## RTL freeze
 
