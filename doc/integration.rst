@@ -86,6 +86,55 @@ Each interface keeps its side and its bit order.
 The pins of each interface are placed at the minimum pitch of their layer, in one group. Their
 positions are in views/mimas_odc.pins.txt.
 
+Coming in release 1.1
+---------------------
+
+Release 1.1 is in progress on the main branch and is not signed off. The views in views/ stay
+release 1.0.1's until its release build commits new ones. For the chip, release 1.1 moves the pins
+and keeps everything else at the boundary: the ports, their sides, their order along each edge, the
+outline and the SDC budgets are release 1.0's. Each interface is spread over its own span of its
+edge, with pins taking turns on two layers and at least 2 um between neighbours on one layer, so
+that the top can reach it without a funnel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Span (um)
+     - Layers
+   * - pix_in_*
+     - West, from the south end
+     - 48.0 to 118.0
+     - M4, M6
+   * - pix_out_*
+     - East, from the south end
+     - 48.0 to 118.0
+     - M4, M6
+   * - cur_*
+     - North, from the west end
+     - 56.0 to 129.0
+     - M5, M7
+   * - prev_*
+     - North, from the west end
+     - 138.0 to 214.0
+     - M5, M7
+   * - rst_n, scan_en, scan_mode, scan_in[15:0]
+     - South, from the west end
+     - 96.0 to 121.5
+     - M5, M7
+   * - clk
+     - South
+     - 124.14
+     - M5
+   * - scan_out[15:0]
+     - South, from the west end
+     - 127.0 to 152.0
+     - M5, M7
+
+The timing models will be rebuilt from release 1.1's layout and checked against its flat timing
+as release 1.0.1's were.
+
 Clock and reset
 ===============
 

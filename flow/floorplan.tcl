@@ -97,29 +97,6 @@ foreach bank $banks {
     [expr {double($placed_x) / $dbu}] [expr {double($placed_y) / $dbu}]]
 }
 
-# Place the clock pin at the middle of the south edge, under the clock trunk
-set middle [expr {$manufacturing_grid * round($die_width / 2 / $manufacturing_grid)}]
-place_pin -pin_name clk -layer $pin_layer_vertical -location [list $middle 0] -force_to_die_boundary
-
-# Keep every interface on its side, in bit order
-set edge_names {west left east right north top south bottom}
-foreach {side patterns span} $pin_sides {
-  lassign $span start end
-  set length [expr {$side in {west east} ? $die_height : $die_width}]
-  set region [format "%s:%.3f-%.3f" [dict get $edge_names $side] \
-    [expr {$start * $length}] [expr {$end * $length}]]
-  set names {}
-  foreach pattern $patterns {
-    set matched [lsort -dictionary [lmap port [get_ports $pattern] {get_full_name $port}]]
-    if {![llength $matched]} {
-      error "floorplan: no port matches $pattern"
-    }
-    lappend names {*}$matched
-  }
-  set_io_pin_constraint -pin_names $names -region $region -group -order
-}
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 0.096
-
 # Swap each flop for the scan flop of the same flavour and size
 # SE goes to scan_en and SI to one tie cell, until the chains are stitched.
 set scan_enable [[$block findBTerm scan_en] getNet]
@@ -185,5 +162,135 @@ add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -off
 add_pdn_connect -grid banks -layers {M4 M5}
 add_pdn_connect -grid banks -layers {M5 M6}
 pdngen
+
+# Place the pins once the grid is built, so that each keeps off the straps of its layer
+# A pin is clear of a strap when its shape, widened by the layer's spacing, misses the strap along the
+# edge. Only straps that come within pin_strap_reach of the edge count, since the pin's wire meets
+# those first.
+set tech [[ord::get_db] getTech]
+set die [$block getDieArea]
+set supply_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    lappend supply_nets $net
+  }
+}
+proc strap_spans {side layer} {
+  global die pin_strap_reach dbu tech supply_nets
+  set reach [expr {round($pin_strap_reach * $dbu)}]
+  set tech_layer [$tech findLayer $layer]
+  set clearance [expr {[$tech_layer getSpacing] + [$tech_layer getWidth] / 2}]
+  set spans {}
+  foreach net $supply_nets {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} continue
+        set gaps [dict create west [expr {[$box xMin] - [$die xMin]}] east [expr {[$die xMax] - [$box xMax]}] \
+          south [expr {[$box yMin] - [$die yMin]}] north [expr {[$die yMax] - [$box yMax]}]]
+        if {[dict get $gaps $side] > $reach} continue
+        if {$side in {west east}} {
+          lappend spans [list [expr {[$box yMin] - $clearance}] [expr {[$box yMax] + $clearance}]]
+        } else {
+          lappend spans [list [expr {[$box xMin] - $clearance}] [expr {[$box xMax] + $clearance}]]
+        }
+      }
+    }
+  }
+  return $spans
+}
+
+# First track of a layer at or past a position along the side's edge, clear of the straps
+proc clear_track {side layer position} {
+  global block tech dbu tracks blocked
+  set key $side/$layer
+  if {![info exists tracks($key)]} {
+    set grid [$block findTrackGrid [$tech findLayer $layer]]
+    set tracks($key) [expr {$side in {west east} ? [$grid getGridY] : [$grid getGridX]}]
+    set blocked($key) [strap_spans $side $layer]
+  }
+  foreach track [lrange $tracks($key) [expr {max(0, [lsearch -bisect -integer $tracks($key) $position])}] end] {
+    if {$track < $position} continue
+    set clear 1
+    foreach span $blocked($key) {
+      if {$track > [lindex $span 0] && $track < [lindex $span 1]} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      return $track
+    }
+  }
+  error [format "floorplan: no clear %s track on the %s edge past %.3f um" $layer $side [expr {double($position) / $dbu}]]
+}
+
+# Place a pin by its position along its side's edge
+proc edge_pin {name side layer position} {
+  global die dbu
+  set along [expr {double($position) / $dbu}]
+  set locations [dict create west [list 0 $along] east [list [expr {double([$die xMax]) / $dbu}] $along] \
+    south [list $along 0] north [list $along [expr {double([$die yMax]) / $dbu}]]]
+  place_pin -pin_name $name -layer $layer -location [dict get $locations $side] -force_to_die_boundary
+}
+
+# Place the clock pin at the middle of the south edge, under the clock trunk
+set clock_layer [lindex [dict get $pin_layers south] 0]
+set clock_pitch [[$tech findLayer $clock_layer] getPitch]
+edge_pin clk south $clock_layer [clear_track south $clock_layer [expr {([$die xMax] - $clock_pitch) / 2}]]
+
+# Spread each interface over its span in bit order on the side's two layers
+# Each pin goes to the first clear track at or past its even share of the span that leaves pin_spacing
+# to the last pin on its layer, on whichever layer gives the nearer track. On a tie it takes the other
+# layer than the pin before, so the layers take turns except where a strap is in the way.
+set spacing [expr {round($pin_spacing * $dbu)}]
+foreach {side patterns span} $pin_sides {
+  set names {}
+  foreach pattern $patterns {
+    set matched [lsort -dictionary [lmap port [get_ports $pattern] {get_full_name $port}]]
+    if {![llength $matched]} {
+      error "floorplan: no port matches $pattern"
+    }
+    lappend names {*}$matched
+  }
+  lassign [lmap end $span {expr {round($end * $dbu)}}] first last
+  set layers [dict get $pin_layers $side]
+  set track_pitch [tcl::mathfunc::max {*}[lmap layer $layers {[$tech findLayer $layer] getPitch}]]
+  # Leave one track pitch at the end, since each pin moves up to its next track
+  set step [expr {double($last - $first - $track_pitch) / max(1, [llength $names] - 1)}]
+  set last_on_layer [dict create]
+  set positions {}
+  set layer [lindex $layers end]
+  set shift 0
+  foreach name $names {
+    set index [llength $positions]
+    set even_share [expr {round($first + $index * $step)}]
+    set position $even_share
+    if {$index} {
+      set position [expr {max($position, [lindex $positions end] + 1)}]
+    }
+    set choices {}
+    foreach candidate [list [lindex $layers [expr {1 - [lsearch $layers $layer]}]] $layer] {
+      set earliest $position
+      if {[dict exists $last_on_layer $candidate]} {
+        set width [[$tech findLayer $candidate] getWidth]
+        set earliest [expr {max($earliest, [dict get $last_on_layer $candidate] + $spacing + $width)}]
+      }
+      lappend choices [list [clear_track $side $candidate $earliest] $candidate]
+    }
+    lassign [lindex [lsort -integer -index 0 $choices] 0] track layer
+    if {$track > $last} {
+      error [format "floorplan: %s does not fit in %.3f to %.3f um on the %s edge" $name \
+        [expr {double($first) / $dbu}] [expr {double($last) / $dbu}] $side]
+    }
+    set shift [expr {max($shift, $track - $even_share)}]
+    edge_pin $name $side $layer $track
+    dict set last_on_layer $layer $track
+    lappend positions $track
+  }
+  puts [format "floorplan: %s to %s, %d pins on the %s edge on %s, %.3f to %.3f um, %.3f um apart, at most %.3f um past even" \
+    [lindex $names 0] [lindex $names end] [llength $names] $side [join $layers " and "] \
+    [expr {double([lindex $positions 0]) / $dbu}] [expr {double([lindex $positions end]) / $dbu}] \
+    [expr {$step / $dbu}] [expr {double($shift) / $dbu}]]
+}
 
 write_db $out_dir/2_floorplan.odb

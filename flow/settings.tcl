@@ -99,17 +99,28 @@ proc bank_place {name} {
   return [list $pixel [lsearch $column_names $channel] [expr {$bank & 1}] [expr {$bank >> 1}]]
 }
 
-# Pins by side and span of the edge (0 west or south end, 1 east or north end), on the platform's IO layers
-# The compressor sits north-west and the decompressor north of the centre, beside their streams.
-set pin_layer_horizontal M4
-set pin_layer_vertical M5
+# Pins: each interface on its own span of its edge, in um from the south end of the west and east
+# edges and from the west end of the north and south edges, in the committed pin order
+# Pins take turns on the side's two layers, so neighbours on one layer stand about two pins apart.
+# The pixel spans face the lane rows and the output stage. The current-frame span is kept near its
+# least length, since the output buffer settles near its middle and cur_tready, second in its order,
+# drives the load enable of every cur_* register from the span's west end. The previous-frame span
+# follows it over the decompressor, and the scan pins flank the clock pin.
+set pin_layers {
+  west  {M4 M6}
+  east  {M4 M6}
+  north {M5 M7}
+  south {M5 M7}
+}
+set pin_spacing 2.0
+set pin_strap_reach 5.0
 set pin_sides {
-  west  {pix_in_valid pix_in_frame pix_in_line pix_in_data*} {0.2 0.8}
-  east  {pix_out_valid pix_out_frame pix_out_line pix_out_data*} {0.2 0.8}
-  north {cur_tvalid cur_tready cur_tlast cur_tuser cur_tdata*} {0.05 0.45}
-  north {prev_tvalid prev_tready prev_tlast prev_tuser prev_tdata*} {0.5 0.9}
-  south {rst_n scan_en scan_mode scan_in*} {0.3 0.48}
-  south {scan_out*} {0.52 0.7}
+  west  {pix_in_valid pix_in_frame pix_in_line pix_in_data*} {48.0 118.0}
+  east  {pix_out_valid pix_out_frame pix_out_line pix_out_data*} {48.0 118.0}
+  north {cur_tvalid cur_tready cur_tlast cur_tuser cur_tdata*} {56.0 129.0}
+  north {prev_tvalid prev_tready prev_tlast prev_tuser prev_tdata*} {138.0 214.0}
+  south {rst_n scan_en scan_mode scan_in*} {96.0 121.5}
+  south {scan_out*} {127.0 152.0}
 }
 
 # Taps

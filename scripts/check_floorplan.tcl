@@ -200,19 +200,25 @@ dict for {lane channel} $lanes {
     [expr {double($x1 - $x0) / $dbu}] [expr {double($y1 - $y0) / $dbu}] $density]
 }
 
-# Check that each pin lies on its side
+# Check that each pin lies on its side, and find where it lies along the edge
 set edges [dict create west [$die xMin] east [$die xMax] south [$die yMin] north [$die yMax]]
 set sides [dict create clk south]
+set interfaces {}
 foreach {side patterns span} $pin_sides {
+  set names {}
   foreach pattern $patterns {
-    foreach bterm [$block getBTerms] {
-      if {[string match $pattern [$bterm getName]]} {
-        dict set sides [$bterm getName] $side
-      }
+    set matched [lsort -dictionary [lmap bterm [$block getBTerms] {
+      expr {[string match $pattern [$bterm getName]] ? [$bterm getName] : [continue]}
+    }]]
+    foreach name $matched {
+      dict set sides $name $side
     }
+    lappend names {*}$matched
   }
+  lappend interfaces [list $side $names $span]
 }
 set pins 0
+set placed [dict create]
 foreach bterm [$block getBTerms] {
   if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
   set name [$bterm getName]
@@ -232,9 +238,152 @@ foreach bterm [$block getBTerms] {
   if {!$touches} {
     violation "pin $name is not on the $side edge"
   }
+  set layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
+  if {$side in {west east}} {
+    dict set placed $name [list $side $layer [$box yMin] [$box yMax]]
+  } else {
+    dict set placed $name [list $side $layer [$box xMin] [$box xMax]]
+  }
   incr pins
 }
 puts "check_floorplan: $pins signal pins checked"
+
+# Check each interface: every pin inside its span, in bit order, on both layers of its side
+foreach interface $interfaces {
+  lassign $interface side names span
+  lassign $span start end
+  set layers [dict get $pin_layers $side]
+  set counts [dict create {*}[concat {*}[lmap layer $layers {list $layer 0}]]]
+  set positions {}
+  set previous {}
+  foreach name $names {
+    if {![dict exists $placed $name]} continue
+    lassign [dict get $placed $name] side layer low high
+    set centre [expr {($low + $high) / 2.0 / $dbu}]
+    lappend positions $centre
+    if {$centre < $start || $centre > $end} {
+      violation [format "pin %s at %.3f um lies outside its span of %.3f to %.3f um on the %s edge" \
+        $name $centre $start $end $side]
+    }
+    if {[llength $previous] && $centre <= [lindex $previous 1]} {
+      violation [format "pin %s at %.3f um is not past %s at %.3f um, out of bit order" $name $centre {*}$previous]
+    }
+    set previous [list $name $centre]
+    if {$layer in $layers} {
+      dict incr counts $layer
+    } else {
+      violation "pin $name is on $layer, not on [join $layers { or }] of the $side edge"
+    }
+  }
+  if {![llength $positions]} {
+    violation "the pins [lindex $names 0] to [lindex $names end] are missing"
+    continue
+  }
+  dict for {layer count} $counts {
+    if {!$count && [llength $names] > 1} {
+      violation "the pins [lindex $names 0] to [lindex $names end] have none on $layer"
+    }
+  }
+  puts [format "check_floorplan: %s to %s, %d pins on the %s edge, %s, from %.3f to %.3f um in a span of %.3f to %.3f um" \
+    [lindex $names 0] [lindex $names end] [llength $names] $side \
+    [join [lmap {layer count} $counts {format "%d on %s" $count $layer}] " and "] \
+    [tcl::mathfunc::min {*}$positions] [tcl::mathfunc::max {*}$positions] $start $end]
+}
+
+# Check that pins on one layer of an edge stand pin_spacing apart and keep off the supply straps
+# A strap counts when it comes within pin_strap_reach of the edge. A pin is on it when the pin's
+# shape, widened by the layer's spacing, overlaps the strap along the edge.
+set tech [[ord::get_db] getTech]
+set reach [expr {round($pin_strap_reach * $dbu)}]
+set straps [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} continue
+      set layer [[$box getTechLayer] getName]
+      set gaps [dict create west [expr {[$box xMin] - [$die xMin]}] east [expr {[$die xMax] - [$box xMax]}] \
+        south [expr {[$box yMin] - [$die yMin]}] north [expr {[$die yMax] - [$box yMax]}]]
+      dict for {side gap} $gaps {
+        if {$gap > $reach || $layer ni [dict get $pin_layers $side]} continue
+        set along [expr {$side in {west east} ? [list [$box yMin] [$box yMax]] : [list [$box xMin] [$box xMax]]}]
+        dict lappend straps "$side $layer" [list {*}$along [$net getName]]
+      }
+    }
+  }
+}
+set spacing [expr {round($pin_spacing * $dbu)}]
+set closest [dict create]
+foreach side {west east north south} {
+  foreach layer [lsort -unique [lmap {name pin} $placed {expr {[lindex $pin 0] eq $side ? [lindex $pin 1] : [continue]}}]] {
+    set row [lsort -integer -index 1 [lmap {name pin} $placed {
+      expr {[lrange $pin 0 1] eq [list $side $layer] ? [list $name {*}[lrange $pin 2 3]] : [continue]}
+    }]]
+    set clearance [[$tech findLayer $layer] getSpacing]
+    foreach pin $row {
+      lassign $pin name low high
+      foreach strap [expr {[dict exists $straps "$side $layer"] ? [dict get $straps "$side $layer"] : {}}] {
+        lassign $strap strap_low strap_high supply
+        if {$low - $clearance < $strap_high && $high + $clearance > $strap_low} {
+          violation [format "pin %s on %s at %.3f um lies on a %s strap from %.3f to %.3f um" $name $layer \
+            [expr {($low + $high) / 2.0 / $dbu}] $supply [expr {double($strap_low) / $dbu}] [expr {double($strap_high) / $dbu}]]
+        }
+      }
+    }
+    foreach pin [lrange $row 0 end-1] next [lrange $row 1 end] {
+      set gap [expr {[lindex $next 1] - [lindex $pin 2]}]
+      if {![dict exists $closest $side] || $gap < [dict get $closest $side]} {
+        dict set closest $side $gap
+      }
+      if {$gap < $spacing} {
+        violation [format "pins %s and %s on %s stand %.3f um apart on the %s edge, under %.1f um" \
+          [lindex $pin 0] [lindex $next 0] $layer [expr {double($gap) / $dbu}] $side $pin_spacing]
+      }
+    }
+  }
+}
+puts "check_floorplan: [llength [concat {*}[dict values $straps]]] strap shapes on pin layers within $pin_strap_reach um of an edge,\
+  closest pins on one layer\
+  [join [lmap {side gap} $closest {format "%.3f um %s" [expr {double($gap) / $dbu}] $side}] {, }]"
+
+# Check the order along each edge against the committed pin-order view
+set view "views/[$block getName].pins.txt"
+if {![file exists $view]} {
+  violation "pin-order view $view is missing"
+} else {
+  set handle [open $view]
+  set listed [dict create]
+  foreach line [split [read $handle] \n] {
+    if {[string match #* $line] || [llength $line] != 9} continue
+    lassign $line name direction side layer x y width height order
+    if {$side ne "top"} {
+      dict lappend listed $side [list $order $name]
+    }
+  }
+  close $handle
+  set departures 0
+  set counts {}
+  foreach side {west east north south} {
+    set entries [expr {[dict exists $listed $side] ? [dict get $listed $side] : {}}]
+    set planned [lmap entry [lsort -integer -index 0 $entries] {lindex $entry 1}]
+    set found [lmap entry [lsort -integer -index 1 [lmap {name pin} $placed {
+      expr {[lindex $pin 0] eq $side ? [list $name [lindex $pin 2]] : [continue]}
+    }]] {lindex $entry 0}]
+    lappend counts "[llength $planned] $side"
+    if {$found ne $planned} {
+      set index 0
+      while {[lindex $found $index] eq [lindex $planned $index]} {
+        incr index
+      }
+      violation "the pin order on the $side edge departs from $view at pin [expr {$index + 1}]:\
+        [lindex $found $index] here, [lindex $planned $index] in the view"
+      incr departures
+    }
+  }
+  if {!$departures} {
+    puts "check_floorplan: pin order on each edge as in $view, [join $counts {, }]"
+  }
+}
 
 # Check the flow's routing layers against M1 to M7
 # Each setting is a range of two layers, lowest first, as set_routing_layers takes it.
@@ -252,13 +401,21 @@ foreach {use layers} [list signal $signal_layers clock $clock_layers] {
     violation "$use routing layers {$layers} in the flow settings are not a range from low to high"
   }
 }
-foreach layer [list $pin_layer_horizontal $pin_layer_vertical] {
-  if {$layer ni $signal_range} {
-    violation "pin layer $layer in the flow settings is outside M1 to M7"
+dict for {side layers} $pin_layers {
+  set direction [expr {$side in {west east} ? "HORIZONTAL" : "VERTICAL"}]
+  foreach layer $layers {
+    if {$layer ni $signal_range} {
+      violation "pin layer $layer of the $side edge in the flow settings is outside M1 to M7"
+    } elseif {[[$tech findLayer $layer] getDirection] ne $direction} {
+      violation "pin layer $layer of the $side edge in the flow settings does not run along the edge"
+    }
+  }
+  if {[llength [lsort -unique $layers]] != 2} {
+    violation "the $side edge has pin layers {$layers} in the flow settings, not two layers"
   }
 }
 puts "check_floorplan: settings route signals on [join $signal_layers { to }], clocks on [join $clock_layers { to }],\
-  pins on $pin_layer_horizontal and $pin_layer_vertical, supply pins on $supply_pin_layer"
+  pins on [join [lmap {side layers} $pin_layers {format "%s %s" [join $layers { and }] $side}] {, }], supply pins on $supply_pin_layer"
 
 # Check the supply pins on M9 and the mesh on M8 and M9
 # Each rail's stripes on a mesh layer must reach across 80% of the core both ways.
@@ -321,7 +478,6 @@ foreach name {VDD VSS} {
 
 # Check that signal wires stay on M1 to M7
 # A via counts on both its layers, so a via up to M8 counts as wiring on M8.
-set tech [[ord::get_db] getTech]
 set path_iterator [odb::dbWirePathItr]
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]

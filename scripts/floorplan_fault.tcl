@@ -1,4 +1,4 @@
-# Database copy with scan and layer faults
+# Database copy with scan, layer and pin faults
 set database $::env(DATABASE)
 set fault_database $::env(FAULT_DATABASE)
 set faults $::env(FAULTS)
@@ -96,6 +96,54 @@ if {"wire" in $faults} {
   $encoder addPoint [expr {$x + 2 * $dbu}] $y
   $encoder end
   puts "floorplan_fault: 2 um of M8 added to signal net [$net getName]"
+}
+
+# Move the first west pin out of its span, and an east pin to within 2 um of the last pin on its layer
+# The west pin moves 10.8 um south, two pitches of the M6 straps, so that it stays clear of them. The
+# east pin is the first whose layer differs from the pin before and matches the one before that, and
+# moves a quarter of the way back toward the pin before, so that the order holds.
+proc pin_centre {bterm} {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+    [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]]
+}
+proc edge_pins {side} {
+  global block
+  set die [$block getDieArea]
+  set pins {}
+  foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    if {($side eq "west" && [$box xMin] == [$die xMin]) || ($side eq "east" && [$box xMax] == [$die xMax])} {
+      lappend pins [list [$bterm getName] {*}[pin_centre $bterm]]
+    }
+  }
+  return [lsort -integer -index 2 $pins]
+}
+if {"pins" in $faults} {
+  lassign [lindex [edge_pins west] 0] name x y layer
+  set moved [expr {double($y) / $dbu - 10.8}]
+  place_pin -pin_name $name -layer $layer -location [list 0 $moved] -force_to_die_boundary
+  puts [format "floorplan_fault: %s moved from %.3f to %.3f um on the west edge" $name [expr {double($y) / $dbu}] $moved]
+  set east [edge_pins east]
+  set found 0
+  for {set index 2} {$index < [llength $east]} {incr index} {
+    lassign [lindex $east [expr {$index - 2}]] same_name - same_y same_layer
+    lassign [lindex $east [expr {$index - 1}]] - - before_y before_layer
+    lassign [lindex $east $index] name x y layer
+    if {$layer eq $same_layer && $layer ne $before_layer} {
+      set found 1
+      break
+    }
+  }
+  if {!$found} {
+    error "floorplan_fault: no east pin lies between two pins of another layer"
+  }
+  set moved [expr {($before_y + 0.25 * ($y - $before_y)) / $dbu}]
+  place_pin -pin_name $name -layer $layer -location [list [expr {double([[$block getDieArea] xMax]) / $dbu}] $moved] \
+    -force_to_die_boundary
+  puts [format "floorplan_fault: %s on %s moved from %.3f to %.3f um on the east edge, %.3f um from %s" $name $layer \
+    [expr {double($y) / $dbu}] $moved [expr {$moved - double($same_y) / $dbu}] $same_name]
 }
 
 write_db $fault_database
