@@ -28,7 +28,7 @@ foreach path_end [find_timing_paths -from [get_ports $inputs] -group_path_count 
   lappend port_registers [get_full_name [[$path_end pin] instance]]
 }
 foreach path_end [find_timing_paths -to [all_outputs] -group_path_count 100000 -endpoint_path_count 1] {
-  lappend port_registers [get_full_name [[lindex [[$path_end path] pins] 0] instance]]
+  lappend port_registers [get_full_name [[[[$path_end path] start_path] pin] instance]]
 }
 set port_registers [lsort -unique $port_registers]
 puts "eco_clock: [llength $port_registers] port registers"

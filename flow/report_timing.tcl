@@ -87,17 +87,23 @@ if {$clock_tree} {
   set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   set inputs [lsearch -all -inline -not [lmap port [all_inputs] {get_full_name $port}] clk]
   set port_registers {}
-  foreach path_end [find_timing_paths -from [get_ports $inputs] -group_path_count 1000 -endpoint_path_count 1] {
+  foreach path_end [find_timing_paths -from [get_ports $inputs] -group_path_count 100000 -endpoint_path_count 1] {
     lappend port_registers [get_full_name [[$path_end pin] instance]]
   }
-  foreach path_end [find_timing_paths -to [all_outputs] -group_path_count 1000 -endpoint_path_count 1] {
-    lappend port_registers [get_full_name [[lindex [[$path_end path] pins] 0] instance]]
+  foreach path_end [find_timing_paths -to [all_outputs] -group_path_count 100000 -endpoint_path_count 1] {
+    lappend port_registers [get_full_name [[[[$path_end path] start_path] pin] instance]]
   }
+  set port_registers [lsort -unique $port_registers]
   set offset 0.0
-  foreach register [lsort -unique $port_registers] {
+  set farthest none
+  foreach register $port_registers {
     foreach pin [get_pins -quiet -of_objects [get_cells $register] -filter "is_clock"] {
       if {[dict exists $arrivals [get_full_name $pin]]} {
-        set offset [expr {max($offset, abs([dict get $arrivals [get_full_name $pin]] - $mean))}]
+        set distance [expr {[dict get $arrivals [get_full_name $pin]] - $mean}]
+        if {abs($distance) > abs($offset)} {
+          set offset $distance
+          set farthest $register
+        }
       }
     }
   }
@@ -108,7 +114,9 @@ if {$clock_tree} {
   puts $summary [format "clock_arrival_min_ps %.1f" [tcl::mathfunc::min {*}$times]]
   puts $summary [format "clock_arrival_mean_ps %.1f" $mean]
   puts $summary [format "clock_arrival_max_ps %.1f" [tcl::mathfunc::max {*}$times]]
+  puts $summary [format "port_registers %d" [llength $port_registers]]
   puts $summary [format "port_register_offset_ps %.1f" $offset]
+  puts $summary "port_register_farthest $farthest"
   puts $summary [format "clock_pin_slew_ps %.1f" $slew]
 }
 close $summary

@@ -41,12 +41,19 @@ proc port_point {name} {
   return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 
-# Find the clock nets: clk and the outputs of the clock gates on it
+# Find the clock nets: clk and the outputs of the clock gates on it, and of gates below those
 set clock_net [[$block findBTerm clk] getNet]
 set clock_nets [list $clock_net]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $clock_gate_master && [[$inst findITerm CLK] getNet] eq $clock_net} {
-    lappend clock_nets [[$inst findITerm GCLK] getNet]
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $clock_gate_master} continue
+    set gated_net [[$inst findITerm GCLK] getNet]
+    if {[[$inst findITerm CLK] getNet] in $clock_nets && $gated_net ni $clock_nets} {
+      lappend clock_nets $gated_net
+      set found 1
+    }
   }
 }
 
