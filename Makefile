@@ -98,7 +98,7 @@ define run_stage
 endef
 
 # handoff-step-* targets are not phony, since make searches no pattern rule for a phony target
-.PHONY: final-views synth floorplan global-place place reports scan cts global-route route finish eco eco-clock gds handoff signoff checks-final final-latency final-floorplan final-xcheck final-shift final-power ci-flow check-floorplan check-floorplan-fault check-floorplan-slvt-fault check-floorplan-chain-fault check-floorplan-layer-fault clean-flow ci cases function early checks saturate handoff-fault
+.PHONY: xcheck-depths gate-fault final-views synth floorplan global-place place reports scan cts global-route route finish eco eco-clock gds handoff signoff checks-final final-latency final-floorplan final-xcheck final-shift final-power ci-flow check-floorplan check-floorplan-fault check-floorplan-slvt-fault check-floorplan-chain-fault check-floorplan-layer-fault check-floorplan-pin-fault clean-flow ci cases function early checks saturate handoff-fault
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
@@ -286,6 +286,14 @@ check-floorplan-layer-fault: $(SCAN_STAMP)
 	@$(call floorplan_fault,SETTINGS=$(OUT_DIR)/fault/settings_m8.tcl DATABASE=$(OUT_DIR)/fault/3_scan_mesh.odb,$(OUT_DIR)/fault/check_floorplan_layer.log,check-floorplan-layer-fault,signal routing layer M8 in the flow settings is outside M1 to M7|supply VSS has no stripe on M8)
 	@echo "check-floorplan-layer-fault: PASS, the check failed on the M8 signal layer and on the missing VSS stripes"
 
+# The same check on a copy with the first west pin moved out of its span and an east pin moved to
+# within 2 um of the last pin on its layer: it must fail on both
+check-floorplan-pin-fault: $(SCAN_STAMP)
+	@mkdir -p $(OUT_DIR)/fault
+	$(STAGE_ENV) DATABASE=$(SCAN_DATABASE) FAULT_DATABASE=$(OUT_DIR)/fault/3_scan_pins.odb FAULTS=pins $(OPENROAD) scripts/floorplan_fault.tcl
+	@$(call floorplan_fault,DATABASE=$(OUT_DIR)/fault/3_scan_pins.odb,$(OUT_DIR)/fault/check_floorplan_pins.log,check-floorplan-pin-fault,pin pix_in_valid at .* um lies outside its span|pins pix_out_.* stand .* um apart on the east edge)
+	@echo "check-floorplan-pin-fault: PASS, the check failed on the pin out of its span and on the two pins too close"
+
 # Test cases: regenerate them and require the committed files to match
 cases:
 	python3 model/make_cases.py
@@ -335,7 +343,7 @@ saturate:
 # The project's own checks on the final netlist and routed database, each with its scripted fault
 # Each is a target of its own, so that make -k runs them all.
 FINAL_CHECKS := build/checks_final
-FINAL_CHECK_TARGETS := final-latency final-floorplan final-xcheck final-shift final-power final-views
+FINAL_CHECK_TARGETS := final-latency final-floorplan final-xcheck xcheck-depths gate-fault final-shift final-power final-views
 checks-final: $(FINAL_CHECK_TARGETS)
 
 final-latency: $(CLOCK_ECO_STAMP)
@@ -344,15 +352,31 @@ final-latency: $(CLOCK_ECO_STAMP)
 	@$(call expect_fail,python3 scripts/lookup_latency.py --fault --work $(FINAL_CHECKS)/latency $(OUT_DIR)/final.v,$(FINAL_CHECKS)/latency_fault.log)
 
 # The floorplan check on the routed database, then on a copy where chain 5 is broken, chain 9 lost
-# its scan_mode gate and a signal net has wire on M8: it must fail on each
+# its scan_mode gate, a signal net has wire on M8, one pin left its span and two came within 2 um:
+# it must fail on each
 final-floorplan: $(CLOCK_ECO_STAMP)
 	@mkdir -p $(FINAL_CHECKS)
-	$(FLOORPLAN_CHECK) DATABASE=$(OUT_DIR)/final.odb ROUTED=1 $(OPENROAD) scripts/check_floorplan.tcl
-	$(STAGE_ENV) DATABASE=$(OUT_DIR)/final.odb FAULT_DATABASE=$(FINAL_CHECKS)/final_fault.odb FAULTS="chain gate wire" \
-	  CHAIN_TABLE=$(OUT_DIR)/3_scan_chains.tsv $(OPENROAD) scripts/floorplan_fault.tcl
-	@$(call floorplan_fault,DATABASE=$(FINAL_CHECKS)/final_fault.odb ROUTED=1,$(FINAL_CHECKS)/floorplan_fault.log,final-floorplan,^check_floorplan: chain 5 runs into flop .* of chain 4$$|chain 9 reaches scan_out\[9\] without the gate|signal net scan_out\[0\] has wiring on M8)
+	$(FLOORPLAN_CHECK) CHAIN_TABLE=$(OUT_DIR)/4_cts_chains.tsv DATABASE=$(OUT_DIR)/final.odb ROUTED=1 $(OPENROAD) scripts/check_floorplan.tcl
+	$(STAGE_ENV) DATABASE=$(OUT_DIR)/final.odb FAULT_DATABASE=$(FINAL_CHECKS)/final_fault.odb FAULTS="chain gate wire pins" \
+	  CHAIN_TABLE=$(OUT_DIR)/4_cts_chains.tsv $(OPENROAD) scripts/floorplan_fault.tcl
+	@$(call floorplan_fault,CHAIN_TABLE=$(OUT_DIR)/4_cts_chains.tsv DATABASE=$(FINAL_CHECKS)/final_fault.odb ROUTED=1,$(FINAL_CHECKS)/floorplan_fault.log,final-floorplan,^check_floorplan: chain 5 runs into flop .* of chain 4$$|chain 9 reaches scan_out\[9\] without the gate|signal net scan_out\[0\] has wiring on M8|pin pix_in_valid at .* um lies outside its span|pins pix_out_.* stand .* um apart on the east edge)
 	@rm -f $(FINAL_CHECKS)/final_fault.odb
 	@echo "checks: the fault was caught, as it must be"
+
+# The testbench against write_pending held while level_write_low is low, as a clock gate on the TW_LO
+# fields would hold it: the table and configuration runs must fail, and pass on the RTL as it is
+gate-fault:
+	@mkdir -p build/checks
+	python3 scripts/gate_fault.py --work build/checks/gate_fault
+
+# Four-state check on netlists synthesized at PREFETCH_BLOCKS 4, 8 and 16, each in its own work
+# folder, then on a copy of the depth-8 netlist whose pix_out_valid register loses its reset: that must fail
+xcheck-depths:
+	@mkdir -p build/checks
+	python3 scripts/xcheck.py --prefetch-blocks 4 --threads 2
+	python3 scripts/xcheck.py --prefetch-blocks 8 --threads 2
+	python3 scripts/xcheck.py --prefetch-blocks 16 --threads 2
+	@$(call expect_fail,python3 scripts/xcheck.py --prefetch-blocks 8 --fault,build/checks/xcheck_prefetch_8_fault.log)
 
 final-xcheck: $(CLOCK_ECO_STAMP)
 	@mkdir -p $(FINAL_CHECKS)
@@ -361,8 +385,8 @@ final-xcheck: $(CLOCK_ECO_STAMP)
 
 final-shift: $(CLOCK_ECO_STAMP)
 	@mkdir -p $(FINAL_CHECKS)
-	python3 scripts/scan_shift.py --netlist $(OUT_DIR)/final.v --work $(FINAL_CHECKS)/shift
-	@$(call expect_fail,python3 scripts/scan_shift.py --netlist $(OUT_DIR)/final.v --fault 9 --work $(FINAL_CHECKS)/shift_fault,$(FINAL_CHECKS)/shift_fault.log)
+	python3 scripts/scan_shift.py --netlist $(OUT_DIR)/final.v --chains $(OUT_DIR)/4_cts_chains.tsv --work $(FINAL_CHECKS)/shift
+	@$(call expect_fail,python3 scripts/scan_shift.py --netlist $(OUT_DIR)/final.v --chains $(OUT_DIR)/4_cts_chains.tsv --fault 9 --work $(FINAL_CHECKS)/shift_fault,$(FINAL_CHECKS)/shift_fault.log)
 	@grep -q 'failed, and no other' $(FINAL_CHECKS)/shift_fault.log || { echo "checks: the shift fault failed other chains too"; exit 1; }
 
 final-power: $(CLOCK_ECO_STAMP)
@@ -469,7 +493,8 @@ ci:
 	$(MAKE) --no-print-directory check-floorplan-slvt-fault
 	$(MAKE) --no-print-directory check-floorplan-chain-fault
 	$(MAKE) --no-print-directory check-floorplan-layer-fault
-	@echo "ci: 13 passed, 0 failed"
+	$(MAKE) --no-print-directory check-floorplan-pin-fault
+	@echo "ci: 14 passed, 0 failed"
 
 clean-flow:
 	rm -rf $(OUT_DIR)/stamps $(OUT_DIR)/logs $(OUT_DIR)/reports $(OUT_DIR)/fault $(OUT_DIR)/*.odb $(OUT_DIR)/*.def $(OUT_DIR)/1_synth* \

@@ -585,13 +585,17 @@ Scan
 The 11,605 flops form 16 scan chains from scan_in[15:0] to scan_out[15:0], stitched by location
 after placement. The die is cut into 16 strips of equal flop count, west to east in port order, and
 each chain runs through its strip in the order of shortest wire. Chains 0 to 4 hold 726 flops and
-chains 5 to 15 hold 725. scan_out is tied low in the RTL. After stitching, each chain's last flop
+chains 5 to 15 hold 725. Once the tree is built, each chain is stitched again with the same flops.
+Its flops are grouped by clock leaf, the leaves of one gate follow each other, and the gates follow
+from the latest to the earliest, so that every hop between gates goes to an earlier clock and needs
+no hold buffer for the skew. The chain starts on the leaf nearest the mean arrival, since its first
+flop is the register of its scan_in port. scan_out is tied low in the RTL. After stitching, each chain's last flop
 reaches its scan_out port through an AND gate with scan_mode, so that the port stays low in
 functional operation as the RTL has it. In
 scan_mode the synchronized reset is held off, and scan_en opens all clock gates, so no lockup latch
 is needed on this single rising-edge clock. ASAP7 scan flops have only a QN output, so a chain of
 odd length inverts its data and one of even length does not. The reset synchronizer's flops lie
-inside chain 7, and none of them is the last flop of its chain.
+inside chain 6, beside the rst_n pin, and none of them is the last flop of its chain.
 
 Port timing
 -----------
@@ -680,6 +684,51 @@ The pixel input is on the west edge, where the scaler abuts, and the pixel outpu
 toward the panel transmitter. Both streams are on the north edge. Clock, reset and scan are on the
 south edge. The pin order is part of the hand-off.
 
+Each interface is spread over its own span of its edge, in pin order, so that the chip reaches it
+without a funnel. Pins take turns on the edge's two layers, clear of the power straps, and
+neighbours on one layer stand at least 2 um apart. Spans are measured from the south end of the
+west and east edges and from the west end of the north and south edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Span (um)
+     - Layers
+   * - pix_in_* (63 pins)
+     - West
+     - 48.0 to 118.0
+     - M4, M6
+   * - pix_out_* (63 pins)
+     - East
+     - 48.0 to 118.0
+     - M4, M6
+   * - cur_* (68 pins)
+     - North
+     - 56.0 to 129.0
+     - M5, M7
+   * - prev_* (68 pins)
+     - North
+     - 138.0 to 214.0
+     - M5, M7
+   * - rst_n, scan_en, scan_mode, scan_in[15:0]
+     - South
+     - 96.0 to 121.5
+     - M5, M7
+   * - clk
+     - South
+     - 124.14, under the trunk
+     - M5
+   * - scan_out[15:0]
+     - South
+     - 127.0 to 152.0
+     - M5, M7
+
+cur_tready keeps its place in the pin order, second in the cur_ span. It drives the load enable of
+the cur_* output registers directly, so its net reaches along the span, and its setup slack is
+read at placement and at sign-off.
+
 Clock structure
 ===============
 
@@ -688,12 +737,26 @@ the branch points of the trunk, one per lane, and the gates of the compressor, d
 unit sit where the trunk reaches those units. Each lane gate drives the registers and the four banks
 of its lane.
 
+A BUFx24 root beside the clock pin drives three BUFx24 branch buffers on the trunk, at the two lane
+rows and between them, and each branch drives its gates and taps over an unbuffered wire. Repeaters
+on these nets added 79 ps to the mean arrival in release 1.0 for no gain in slew. Below each gate a
+BUFx12 drives a tree of up to 30 registers a leaf. The unit groups are balanced against the median
+group, and only a group or leaf that arrives early is padded. The planned mean register arrival at
+SS is at most 320 ps at the clock-tree stage.
+
+The reset synchronizer's three flops sit at the south edge beside rst_n and take their clock from a
+branch of their own that leaves the root. The branch starts with delay buffers, so that the flops
+reach the mean arrival of the registers within the port-register skew limit at SS and at FF. A
+short branch would clock them about 230 ps ahead of the mean.
+
 The macro's inputs need 50 ps of hold in its typical-only view. With address registers beside the
 banks, meeting it at FF would take two or three hold buffers on each of the 1,752 bank inputs (73
-per bank), 3,500 to 5,300 cells. The tree therefore reaches the bank clock pins of each lane about
-30 ps before the registers of the lane. The early clock adds 30 ps of hold margin at the bank inputs
-and takes 30 ps from the short path between the address registers and the macro pins. The read path
-from the macro to the plane register gains the same 30 ps.
+per bank), 3,500 to 5,300 cells. The tree therefore clocks each pair of banks ahead of its own input
+registers. The 50 ps of hold and 8 ps of uncertainty, plus about 4 ps of on-chip variation, less the
+register's early clock-to-output into the 5 fF macro pin (about 41 ps at FF), need a lead of 21 ps
+over the earliest of those registers. The tree keeps at least 26 ps at FF, the 21 ps and the 5 ps
+hold repair margin, and pads a pair only where its lead stays at or above that. The read path from
+the macro to the plane register gains the lead.
 
 Power
 =====
@@ -921,7 +984,8 @@ The table names the run that covers each part of the reset requirement.
      - Run reset on the RTL with random initial values (+verilator+rand+reset+2, seed 7), the clock
        gate testbench's run reset with seed 11, and the sign-off gatesim check, which repeats every
        run on the synthesized and the final netlist from three random starts and from all ones.
-       scripts/xcheck.py starts the RTL or a netlist from unknown values in Icarus.
+       scripts/xcheck.py starts the RTL or a netlist from unknown values in Icarus, and with
+       --prefetch-blocks N it synthesizes a netlist at that depth and checks it.
    * - In each cycle of a transfer between clocks
      - Does not apply. The block has one clock, and rst_n, which odc_reset_sync samples, is its
        only asynchronous input.
@@ -938,6 +1002,8 @@ The RTL is frozen at commit 03cda05. The first full pass to GDS (runs r05 to r07
 change to it: what those runs found lay in the flow (net names after the clock tree, the scan_out
 ports of the stitched chains, hold and slew after extraction, register names after synthesis, the
 ECO's routing).
-From here an RTL change needs a reason from a report, a review or a failing test. One known
-weakness stands: u_decomp.buffer_tag has no reset, which the four-state check finds at
-PREFETCH_BLOCKS 8 and not at the shipped value of 4.
+From here an RTL change needs a reason from a report, a review or a failing test. Release 1.1 adds
+a reset of u_decomp.buffer_tag. The tags reset to 15, one behind the reset value of read_tag, so
+that no prefetch entry reads as live before its first write. Without that reset the head tag is
+unknown until the head entry is first written, and only the zero count keeps it from the head
+logic.

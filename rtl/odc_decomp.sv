@@ -40,6 +40,7 @@ module odc_decomp
   // A kept stream frame carries a 4-bit tag. At most 7 kept frames may wait unpaired, so
   // tags ahead of the frame in use stay within half the tag range.
   localparam int TAG_BITS = 4;
+  localparam logic [TAG_BITS-1:0] TAG_RESET = '1;
   localparam int BALANCE_BITS = 8;
   localparam logic signed [BALANCE_BITS-1:0] BALANCE_MAX = 8'sd7;
   localparam logic signed [BALANCE_BITS-1:0] BALANCE_MIN = 8'sh80;
@@ -288,6 +289,17 @@ module odc_decomp
     for (int entry = 0; entry < CAPACITY; entry++) begin
       if (block_write & write_select[entry]) begin
         buffer_data[entry] <= block_data;
+      end
+    end
+  end
+
+  // The tags reset to one behind read_tag, the tag of a dropped frame, so that an entry never
+  // reads as live before its first write and the head logic never sees an unknown tag.
+  always_ff @(posedge gated_clk) begin
+    for (int entry = 0; entry < CAPACITY; entry++) begin
+      if (rst) begin
+        buffer_tag[entry] <= TAG_RESET;
+      end else if (block_write & write_select[entry]) begin
         buffer_tag[entry] <= beat_tag;
       end
     end
