@@ -3,8 +3,9 @@ Mimas-ODC design review
 =======================
 
 The plan was reviewed against the customer's requirements before design work began, by working
-concrete cases through it. Findings R1 to R12 come from the plan review, and S1 to S5 from a second
-reading of the plan. Each finding was fixed in the plan, and the specification carries the fix.
+concrete cases through it. Findings R1 to R12 come from the plan review, S1 to S5 from a second
+reading of the plan, and R13 to R17 from the review of the release 1.1 changes (power and area
+recovery). Each finding was fixed in the plan, and the specification carries the fix.
 Bench runs are the +test runs of the testbench, and the other checks are runs of the flow or of the
 project scripts. A later change to the architecture gets the same review.
 
@@ -136,6 +137,48 @@ project scripts. A later change to the architecture gets the same review.
      - A frame start is a rise of the frame mark after it has been sampled low since reset. Until
        then pixels pass unchanged, no blocks are sent and nothing is measured.
      - Bench run reset
+   * - R13
+     - The reset synchronizer on a short branch of its own near the root is clocked at about 60 ps
+       at SS against a register mean under 300 ps, about 233 ps outside the 46.3 ps port-register
+       skew limit (170 ps at FF), and the offset lands as a hold deficit on its outputs.
+     - High
+     - Its three flops sit beside rst_n and take a branch from the root padded at its start, so
+       that they reach the mean within the skew target at SS and at FF.
+     - Sign-off port skew at SS, the flow's port-register offset at SS and FF, hold on the
+       synchronizer's paths, and the clock ECO's swap count for it
+   * - R14
+     - Gating write_pending with write_address, write_bank and write_low on level_write_low leaves
+       it at 1 after a TW_HI, so the next channel's TW_HI writes word 80 of bank 0 of the R lanes
+       with G's entries, and a packet cut after its TW_LO writes the cut node.
+     - High
+     - A register joins a gated group only if its next value equals its present value, or nothing
+       reads it before its next load, at every edge where the enable is low. write_pending and the
+       banks' write-enable and chip-enable registers stay ungated.
+     - scripts/gate_fault.py (make gate-fault): bench runs tables and config with write_pending
+       held while level_write_low is low
+   * - R15
+     - The lead rule took the input register's clock-to-output as 55 ps at FF, giving a lead of
+       about 10 ps and -11 ps of hold at every bank input; measured against the lane's mean, a
+       register on an early leaf is short by its offset.
+     - Medium
+     - The lead is 21 ps plus a 5 ps repair margin over the earliest of each bank pair's own input
+       registers at FF, measured against those registers.
+     - FF hold at every bank input after the tree and after routing, with the hold buffers on bank
+       inputs counted by scripts/hold_classes.tcl
+   * - R16
+     - Most of release 1.0's 4,742 hold buffers lie off the bank inputs, so a larger bank lead
+       cannot bring the count under 1,200, and the area it saves does not move the outline.
+     - Medium
+     - Hold buffers are counted by the endpoint class that they serve and each class is fixed at
+       its cause. The outline stays release 1.0's while routed utilization stays within 49 to 51%.
+     - scripts/hold_classes.tcl on release 1.0 (run r11) and on release 1.1, by class
+   * - R17
+     - Spreading the cur_* output registers along the north edge lengthens cur_tready's load-enable
+       net from about 6 to about 100 um, 40 to 50 ps at SS against a margin of about 49 ps.
+     - Low
+     - cur_tready's path is timed at placement before the span is fixed. Its pin keeps its place in
+       the pin order rather than the span's centre (see Results so far).
+     - Placed and signed-off setup of the cur_tready paths at SS
 
 Results so far
 ==============
@@ -169,6 +212,37 @@ R12
    The lane channels are 22 um between bank edges (halos included) and 47.2 um tall. In the routed
    run r08 their placement density is 44.2 to 53.9% (r07: 43.2 to 54.4%; 41.4 to 48.4% at the
    placement of r03), and the farthest bank pin lies 34.53 um from its lane centre.
+
+R13
+   At the clock-tree stage of run r12 the synchronizer's flops, beside rst_n on a branch padded with
+   14 BUFx2 cells, arrive 20.2 ps after the registers' mean at SS and 17.3 ps before it at FF, and
+   the port registers stay within 33.6 ps at SS and 24.5 ps at FF (limit 46.3 ps) with no swap.
+   Three hold buffers serve the synchronizer's paths at the tree (17 in release 1.0). The sign-off
+   figure and the clock ECO's swap count wait for release 1.1's routed run.
+
+R14
+   The register gates are not in the RTL (README, section Release 1.1). The planted fault does not
+   need them: scripts/gate_fault.py holds write_pending while level_write_low is low, as a gate on
+   the TW_LO fields would, and bench runs tables and config fail on it and pass on the RTL as it is.
+
+R15
+   In run r12 every bank pair leads the earliest of its own input registers by 27.0 to 39.0 ps at FF
+   after the tree, and no bank input is within 5 ps of hold before repair at the tree (229 in
+   release 1.0). No hold buffer serves a bank input at the tree (219 in release 1.0). Routed figures
+   wait for release 1.1's routed run.
+
+R16
+   Release 1.0 has 4,742 hold buffers: 3,232 on scan hops, 592 on bank inputs, 452 between
+   registers, 448 from ports and 18 on the reset synchronizer (run r11). At release 1.1's clock-tree
+   stage there are 785 (45 on scan hops, none on bank inputs, 412 between registers, 325 from
+   ports, 3 on the synchronizer) and 521 at global routing (run r12).
+
+R17
+   cur_tready is second in the committed pin order of the cur_ interface, so the pin order and the
+   span's centre cannot both hold. The pin keeps its place in the order. At placement its paths
+   have +87.0 ps of setup at SS with the cur_ span at 56 to 129 um (release 1.0: +108.9 ps; with the
+   span at 32 to 105 um, +61.5 ps; with the pin moved to the centre, +130.6 ps). At global routing
+   the cur_tdata registers are the worst endpoints, +1.3 ps before repair (run r12).
 
 Mutant survivors
 ================

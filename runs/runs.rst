@@ -125,3 +125,23 @@ with it.
      - 0
      - 82,994
      - 11,382.1 (routed, taps included)
+   * - `r11 <r11_causes.rst>`_
+     - d942c5d (release 1.0.1's build, measured only)
+     - causes of release 1.0's hold buffers, clock arrival and power, on its databases
+     - +20.9
+     - 0
+     - +3.3
+     - 0
+     - 0
+     - 82,994
+     - 11,382.1 (routed, taps included)
+   * - `r12 <r12_clock_tree.rst>`_
+     - e4396d1
+     - global routing and repair, release 1.1 clock tree (trial 7)
+     - +0.1
+     - 0
+     - +9.8
+     - 0
+     - not run
+     - 79,285
+     - not recorded

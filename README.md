@@ -19,6 +19,11 @@ fault; `signoff run signoff/mimas_odc.toml --release` on that build also gave SI
 build folder and repeats run r08, the closure run, figure for figure (runs/r09_release.rst). The
 RTL is frozen at commit 03cda05.
 
+The main branch holds release 1.1 in progress (power and area recovery, section Release 1.1 below).
+It is **not signed off**: its flow places the pins and builds the clock tree differently from
+release 1.0.1, its views in views/ are still release 1.0.1's, and signoff/pending lists what is
+open. To rebuild the signed-off release, check out d942c5d.
+
 ![Routed layout of release 1.0 (run r09; the picture is byte for byte that of run r08)](runs/r08_final.png)
 
 ## Targets and results
@@ -208,12 +213,11 @@ in `make signoff` and in `signoff run --release`), and release 1.0.1 (commit d94
 timing models corrected to the block's flat timing, early and late, in both modes, and checked at
 every port).
 
-Open: the clock tree spends about
-150 ps of its 381 ps mean insertion delay in trunk repeaters and balance buffers; a trunk without
-repeaters lowered the mean by 55 ps at the clock-tree stage but brought a gate's clock-input slew
-within 1 ps of the limit at TT, so it is not in the flow yet (runs/r08_closure.rst). The reset
-synchronizer is clocked from the centre tap, which the clock ECO mends with SLVT buffers rather than
-the tree. The standard-cell count stays well over the plan's 50,000.
+Open at release 1.0.1: the clock tree spends about 150 ps of its 381 ps mean insertion delay in
+trunk repeaters and balance buffers, and the reset synchronizer is clocked from the centre tap,
+which the clock ECO mends with SLVT buffers rather than the tree (runs/r08_closure.rst). Both are
+changed on the main branch for release 1.1 (section Release 1.1), not yet in a signed-off layout.
+The standard-cell count stays well over the plan's 50,000.
 
 ## Release
 
@@ -253,6 +257,48 @@ mimas_odc_<mode>_<corner>_max.lib (mode func or shift, corner SS or FF), mimas_o
 mimas_odc_lvs.v, mimas_odc.spef, mimas_odc_func.sdc and mimas_odc_shift.sdc, and
 mimas_odc.pins.txt. The LEF, the eight models and the pin order are also in views/. How to use them
 is in the integration notes (doc/integration.rst).
+
+## Release 1.1 (in progress)
+
+Release 1.1 keeps the function, the ports, their sides and order, the modes and every limit, and
+takes out power and area that serve nothing. Run r11 (runs/r11_causes.rst) measured the causes on
+release 1.0's databases, and run r12 (runs/r12_clock_tree.rst) judged the flow changes at the
+clock-tree stage and at global routing. No release 1.1 layout has been routed yet, so the figures
+below are stage figures, not sign-off figures.
+
+| Figure | Release 1.0 | Release 1.1 target | Release 1.1 so far | Run |
+|---|---|---|---|---|
+| Hold buffers, all stages | 4,742 (2,666 tree, 2,013 global route, 63 ECO) | at most 2,371 | 785 at the tree, global route below | r11, r12 |
+| Mean register clock arrival at SS, clock-tree stage | 386.5 ps | at most 320 ps | 319.9 ps | r11, r12 (flow/cts.tcl report) |
+| Port-register skew | 31.2 ps after six SLVT swaps | within 46.3 ps from the tree | 33.6 ps at SS and 24.5 ps at FF at the clock-tree stage, reset synchronizer +20.2 and -17.3 ps, no swap | r12 (flow reports) |
+| Clock-pin slew | 48.7 ps at TT | at most 60 ps at TT | 49.6 ps at TT at the clock-tree stage | r12 |
+| Standard-cell power, active video at TT | 31.70 mW | at most 29.0 mW | not measured | r11 |
+| Clock network power, active video at TT | 7.41 mW | at most 6.5 mW | not measured | r11 |
+| Setup, func at SS | +20.9 ps | at least +20.0 ps | not routed | |
+| Hold at FF, both modes | +3.3 ps | at least +3.0 ps | not routed | |
+| Idle power ratio | 5.3% | at most 15% | not measured | |
+| Routed utilization | 49.9% | 49 to 51% | not routed | |
+| Routed standard cells | 82,994 | given by class | not routed | |
+
+What is in: the causes record (r11); pins spread over their interface spans on two layers, held by
+the floorplan check and its new fault; a clock tree without trunk and row repeaters, with BUFx24
+branch buffers and padding only for early groups; the reset synchronizer beside rst_n on a padded
+branch of its own; the bank lead measured against each bank's own input registers; the scan chains
+stitched again by gate and leaf after the tree; the clock ECO and the reports counting the port
+registers as sign-off does (286 at r09, where they counted 223); a reset of u_decomp.buffer_tag
+with the four-state check at depths 4, 8 and 16 (make xcheck-depths); and the planted
+write_pending fault (make gate-fault), which the testbench's table and configuration runs catch.
+
+What is open, each in signoff/pending:
+
+- The clock gates on the registers that hold through active video (36 gates, 2,046 flops, 2.27 mW
+  of clock-pin power at TT in r11) are not in the RTL. The clock gate testbench, locked for this
+  release, binds every ICGx1 gate and requires exactly nine: with the 36 gates its three runs fail
+  ("45 gates found, the design has 9"), so the bench and CI would fail. They wait until that
+  testbench is updated. The power targets count on these gates.
+- cur_tready stays second in the cur_ span, where the pin order puts it, rather than at the span's
+  centre: +87.0 ps of setup at SS at placement, against +108.9 ps in release 1.0.
+- The routed layout, the sign-off run, the power figures and the hand-off views of release 1.1.
 
 ## RTL freeze
 
