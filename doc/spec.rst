@@ -818,6 +818,14 @@ Table upload
 Reset
    5 cycles needed inside the block against the minimum of 16.
 
+Hold repair margins
+   Hold is repaired with 5 ps of margin after the tree and in the ECO on the extracted routes, and
+   with 12 ps at global routing. Extraction read hold at FF up to 12 ps worse than the global
+   routes' estimate (run r05), and the ECO reroutes every signal net, so a miss left for it costs a
+   detailed route. In release 1.0 that margin caught 1,391 scan hops, the worst of them at -3.0 ps,
+   which took 1,388 of the stage's 2,013 buffers (run r11). With the chains stitched by gate the stage adds 521
+   (run r12).
+
 Verification
 ============
 

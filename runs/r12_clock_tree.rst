@@ -33,6 +33,12 @@ they ran: OpenROAD reads a script as it runs it, so an edit shifts what it reads
 figures are not used, and the global-route trial started from trial 6's database in fact read
 trial 4's. Flow scripts are now left alone while a stage runs.
 
+.. figure:: r12_place.png
+
+   The placement of trials 4 to 7 with the spread pins (written by flow/image.tcl from
+   3_place.odb): each interface on its span, cur_* and prev_* on the north edge, the pixel ports on
+   the west and east edges, clock, reset and scan on the south edge.
+
 Results
 =======
 
