@@ -98,7 +98,7 @@ define run_stage
 endef
 
 # handoff-step-* targets are not phony, since make searches no pattern rule for a phony target
-.PHONY: xcheck-depths gate-fault final-views synth floorplan global-place place reports scan cts global-route route finish eco eco-clock gds handoff signoff checks-final final-latency final-floorplan final-xcheck final-shift final-power ci-flow check-floorplan check-floorplan-fault check-floorplan-slvt-fault check-floorplan-chain-fault check-floorplan-layer-fault check-floorplan-pin-fault clean-flow ci cases function early checks saturate handoff-fault
+.PHONY: hold-classes xcheck-depths gate-fault final-views synth floorplan global-place place reports scan cts global-route route finish eco eco-clock gds handoff signoff checks-final final-latency final-floorplan final-xcheck final-shift final-power ci-flow check-floorplan check-floorplan-fault check-floorplan-slvt-fault check-floorplan-chain-fault check-floorplan-layer-fault check-floorplan-pin-fault clean-flow ci cases function early checks saturate handoff-fault
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
@@ -362,6 +362,16 @@ final-floorplan: $(CLOCK_ECO_STAMP)
 	@$(call floorplan_fault,CHAIN_TABLE=$(OUT_DIR)/4_cts_chains.tsv DATABASE=$(FINAL_CHECKS)/final_fault.odb ROUTED=1,$(FINAL_CHECKS)/floorplan_fault.log,final-floorplan,^check_floorplan: chain 5 runs into flop .* of chain 4$$|chain 9 reaches scan_out\[9\] without the gate|signal net scan_out\[0\] has wiring on M8|pin pix_in_valid at .* um lies outside its span|pins pix_out_.* stand .* um apart on the east edge)
 	@rm -f $(FINAL_CHECKS)/final_fault.odb
 	@echo "checks: the fault was caught, as it must be"
+
+# Hold buffers of each stage by the endpoint class that they serve, from the build's databases
+hold-classes: $(CLOCK_ECO_STAMP)
+	@mkdir -p $(OUT_DIR)/reports
+	HOLD_STAGE=cts HOLD_BEFORE=$(SCAN_DATABASE) HOLD_AFTER=$(OUT_DIR)/4_cts.odb HOLD_FINAL=$(OUT_DIR)/final.odb \
+	  HOLD_REPORT=$(OUT_DIR)/reports/hold_cts.txt NUM_CORES=$(NUM_CORES) $(OPENROAD) scripts/hold_classes.tcl
+	HOLD_STAGE=global_route HOLD_BEFORE=$(OUT_DIR)/4_cts.odb HOLD_AFTER=$(OUT_DIR)/5_global_route.odb HOLD_FINAL=$(OUT_DIR)/final.odb \
+	  HOLD_REPORT=$(OUT_DIR)/reports/hold_global_route.txt NUM_CORES=$(NUM_CORES) $(OPENROAD) scripts/hold_classes.tcl
+	HOLD_STAGE=eco HOLD_BEFORE=$(OUT_DIR)/6_fill.odb HOLD_SPEF=$(OUT_DIR)/6_fill.spef HOLD_AFTER=$(OUT_DIR)/final.odb HOLD_FINAL=$(OUT_DIR)/final.odb \
+	  HOLD_REPORT=$(OUT_DIR)/reports/hold_eco.txt NUM_CORES=$(NUM_CORES) $(OPENROAD) scripts/hold_classes.tcl
 
 # The testbench against write_pending held while level_write_low is low, as a clock gate on the TW_LO
 # fields would hold it: the table and configuration runs must fail, and pass on the RTL as it is

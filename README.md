@@ -116,9 +116,10 @@ lookup-latency check on the synthesized netlist, runs the band unit bench past t
 counter's saturation on the RTL and on a mutant that it must fail (`make saturate`), places the
 design, runs `signoff run --early` on
 the placed database, stitches the scan chains and checks the floorplan (`make check-floorplan`, with
-four faults that must fail it: a turned bank, an SLVT share over 28%, a broken chain, and settings
-that route signals on M8 with a database whose VSS mesh lacks its M8 stripes). It took 27 minutes
-on 4 cores beside a routing run.
+five faults that must fail it: a turned bank, an SLVT share over 28%, a broken chain, settings
+that route signals on M8 with a database whose VSS mesh lacks its M8 stripes, and a pin out of its
+span with two pins under 2 um apart). At commit a17d655 it took 27 minutes, beside a global
+routing run and a detailed routing run on the same machine.
 Once, with a whole sign-off run on the same machine beside it, `make ci` stopped in the mutants check
 with "Text file busy" from the sign-off command's own bench runner (its test script could not be
 started); the same commit, run again alone, passed. That failure lies in the command, not in the
@@ -155,8 +156,12 @@ have not been made to fail: no input of the project's brings those about.
 Other targets: `make synth`, `make floorplan`, `make place` (with timing reports and the picture in
 build/flow/reports), `make scan`, `make cts`, `make global-route`, `make route` (to the final
 database and its reports), `make gds`, `make function`, `make early`, `make checks` and
-`make checks-final` and `make saturate`. `NUM_CORES` (default 8) pins the thread count, and `PREFETCH_BLOCKS`
-(default 4) the buffer depth.
+`make checks-final` and `make saturate`. `make hold-classes` counts each stage's hold buffers by the
+endpoint class that they serve (scripts/hold_classes.tcl, on the build's databases). `make
+xcheck-depths` runs the four-state check on netlists synthesized at PREFETCH_BLOCKS 4, 8 and 16,
+and `make gate-fault` runs the testbench's table and configuration runs with write_pending held off
+level_write_low, which they must fail; both are own checks of `make signoff`. `NUM_CORES` (default 8)
+pins the thread count, and `PREFETCH_BLOCKS` (default 4) the buffer depth.
 
 The project's own checks, for the targets that `signoff` does not measure, each end in one PASS or
 FAIL line and each take `--fault` (or a scripted fault database) to show that they fail on a bad
@@ -165,8 +170,9 @@ input:
 | Check | Script | Measures |
 |---|---|---|
 | Lookup latency | scripts/lookup_latency.py | clocked elements from each lane's level registers to its corner registers, through every bank |
-| Floorplan | scripts/check_floorplan.tcl | utilization (standard cells and macros over the core, fill and decap left out), outline aspect, macro halos, pin sides, bank orientation and pin reach, SLVT share, lane channel density, the 16 scan chains traced port to port with lengths within one flop, signal and clock layers in the settings within M1 to M7, supply pins on M9 and the mesh on M8 and M9, and on the routed database no signal wire on M8 or M9 |
-| Four-state reset | scripts/xcheck.py | no control output unknown after reset, in Icarus, on the RTL or a netlist |
+| Floorplan | scripts/check_floorplan.tcl | utilization (standard cells and macros over the core, fill and decap left out), outline aspect, macro halos, pin sides, each interface's pins inside their span, in order, on the edge's two layers, at least 2 um apart on one layer and off the straps, bank orientation and pin reach, SLVT share, lane channel density, the 16 scan chains traced port to port with lengths within one flop, signal and clock layers in the settings within M1 to M7, supply pins on M9 and the mesh on M8 and M9, and on the routed database no signal wire on M8 or M9 |
+| Four-state reset | scripts/xcheck.py | no control output unknown after reset, in Icarus, on the RTL or a netlist, or on a netlist synthesized at a given PREFETCH_BLOCKS |
+| Write-path gate fault | scripts/gate_fault.py | the testbench's table and configuration runs pass on the RTL and fail with write_pending held while level_write_low is low (this check is itself a fault run) |
 | Scan shift | scripts/scan_shift.py | a pattern through each of the 16 chains of a netlist |
 | Idle power | scripts/idle_power.py | standard-cell power at TT in the stretched blank over that in the active window of the workload run, on a netlist with its parasitics |
 | Timing models | scripts/try_views.py | every arc of the eight hand-off models at every signal port, in a top that reads them, against the routed design with its SPEF, at the characterization point and at twice the loads with a stronger driver: none optimistic, none more than 10 ps pessimistic (`--fault` reads the uncorrected write_timing_model output instead) |
