@@ -107,34 +107,56 @@ Trial 7's tree, at the clock-tree stage:
     cts: chains stitched again by clock leaf, hops across leaves 4065 before and 817 after, across gates 1918 before and 74 after
     cts: setup repair added 0 cells, hold repair added 785 buffers
 
-Hold buffers of trial 7's clock-tree stage by class, against release 1.0's (r11):
+Hold buffers of trial 7 by class, against release 1.0's (r11), from scripts/hold_classes.tcl
+(``make hold-classes`` runs it on a whole build):
 
 .. list-table::
    :header-rows: 1
 
    * - Class
-     - Release 1.0
-     - Trial 7
+     - Release 1.0, tree
+     - Trial 7, tree
+     - Release 1.0, global route
+     - Trial 7, global route
    * - Scan hops (QN to SI)
      - 1,838
      - 45
+     - 1,388
+     - 111
    * - Bank inputs
      - 219
      - 0
+     - 328
+     - 58
    * - Register to register
      - 246
      - 412
+     - 204
+     - 240
    * - Input port to register
      - 315
      - 308
+     - 85
+     - 106
    * - scan_in port to a chain's first SI
      - 31
      - 17
+     - 7
+     - 6
    * - Reset synchronizer
      - 17
      - 3
+     - 1
+     - 0
+   * - All
+     - 2,666
+     - 785
+     - 2,013
+     - 521
 
-The scan hops and the bank inputs are gone as classes: every hop between gates now goes to an
+At global routing 55 of the 58 bank buffers serve u_lane_p1_g's write-data pins, whose worst
+hold before repair is +5.7 ps at FF against the 12 ps margin. The scan hops and the bank inputs are
+gone as classes at the tree: every hop between gates now goes to an
 earlier clock, and every bank pair leads its own input registers by 27.0 to 39.0 ps at FF (26 ps
 is the target), with no bank input within 5 ps of hold before repair. Register-to-register hold
 rose from 246 to 412 buffers. They serve paths between two gates' trees (404 of the 412), mostly
