@@ -171,6 +171,44 @@ clock-pin slew is 49.6 ps at TT (limit 60) at the clock-tree stage, and 71.3 ps 
 routes' estimate (TT was not reported there). The global routes have no overflow (12.9% of M2 to
 M7 used).
 
+Detailed routing of trial 7
+===========================
+
+Trial 7 went on through detailed routing and fill with extraction (``make finish NUM_CORES=8``,
+flow/route.tcl and flow/finish.tcl unchanged) in 80 and 1 minutes: 0 router violations, 0 antenna
+violations, 378,493 um of wire (release 1.0: 354,860 um after the ECO). The ECO, the clock ECO and
+the sign-off run were not run. flow/report_timing.tcl read 6_fill.odb with 6_fill.spef, one corner
+a session, in functional mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routed, before the ECO
+     - Release 1.0 (6_fill, first line of its ECO log, both modes)
+     - Trial 7
+   * - Setup at SS (ps)
+     - +29.0
+     - +12.5
+   * - Hold at SS, TT and FF (ps)
+     - -5.4, +0.9, +1.5
+     - -10.9, -7.1, -9.1
+   * - Mean register clock arrival at SS, TT and FF (ps)
+     - 361.4 at SS after the ECO
+     - 300.2, 232.7, 194.1
+   * - Port registers' farthest offset at SS, TT and FF (ps)
+     - 31.2 at SS after the clock ECO
+     - 36.3 (reset synchronizer), 23.5, 20.0
+   * - Clock-pin slew at TT (ps)
+     - 48.7 after the ECO
+     - 49.7
+
+The worst setup path at SS is inside lane p0_r (product_10_high to horizontal_0[20], +12.5 ps),
+then cur_tready's cur_tdata registers (+25.4 ps) and another p0_r product path (+25.8 ps). Release
+1.0's worst path (gain_high to gain_product_high) is not among them. At FF the hold misses are
+three scan hops into u_lane_p1_b (-9.1, -2.2 and -1.5 ps), which the ECO repairs. The setup target
+of +20 ps is not met before the ECO by 7.5 ps in one lane; the ECO repairs hold only where setup
+allows and does not repair setup, so this path needs its cause found before the release build.
+
 Found and left open
 ===================
 
@@ -181,5 +219,5 @@ Found and left open
 - The worst setup paths at global routing are cur_tready's into the cur_tdata registers (+1.3 ps
   before repair) and the lanes' horizontal_step registers. cur_tready's margin is what review
   finding R17 foresaw.
-- No trial has been routed in detail, so hold after extraction, the ECO's count, power and the
-  sign-off figures are not known for release 1.1.
+- The ECO's hold buffer count, the clock ECO, power on the routed design and the sign-off figures
+  are not known for release 1.1.

@@ -269,22 +269,23 @@ is in the integration notes (doc/integration.rst).
 Release 1.1 keeps the function, the ports, their sides and order, the modes and every limit, and
 takes out power and area that serve nothing. Run r11 (runs/r11_causes.rst) measured the causes on
 release 1.0's databases, and run r12 (runs/r12_clock_tree.rst) judged the flow changes at the
-clock-tree stage and at global routing. No release 1.1 layout has been routed yet, so the figures
-below are stage figures, not sign-off figures.
+clock-tree stage and at global routing, and routed its last trial in detail, up to the ECO. No
+release 1.1 layout has been through the ECO or sign-off, so the figures below are stage figures,
+not sign-off figures.
 
 | Figure | Release 1.0 | Release 1.1 target | Release 1.1 so far | Run |
 |---|---|---|---|---|
-| Hold buffers, all stages | 4,742 (2,666 tree, 2,013 global route, 63 ECO) | at most 2,371 | 785 at the tree, global route below | r11, r12 |
+| Hold buffers, all stages | 4,742 (2,666 tree, 2,013 global route, 63 ECO) | at most 2,371 | 785 at the tree and 521 at global routing, ECO not run | r11, r12 |
 | Mean register clock arrival at SS, clock-tree stage | 386.5 ps | at most 320 ps | 319.9 ps | r11, r12 (flow/cts.tcl report) |
 | Port-register skew | 31.2 ps after six SLVT swaps | within 46.3 ps from the tree | 33.6 ps at SS and 24.5 ps at FF at the clock-tree stage, reset synchronizer +20.2 and -17.3 ps, no swap | r12 (flow reports) |
 | Clock-pin slew | 48.7 ps at TT | at most 60 ps at TT | 49.6 ps at TT at the clock-tree stage | r12 |
 | Standard-cell power, active video at TT | 31.70 mW | at most 29.0 mW | not measured | r11 |
 | Clock network power, active video at TT | 7.41 mW | at most 6.5 mW | not measured | r11 |
-| Setup, func at SS | +20.9 ps | at least +20.0 ps | not routed | |
-| Hold at FF, both modes | +3.3 ps | at least +3.0 ps | not routed | |
+| Setup, func at SS | +20.9 ps | at least +20.0 ps | +12.5 ps routed before the ECO (release 1.0: +29.0 there), in lane p0_r | r12 |
+| Hold at FF, both modes | +3.3 ps | at least +3.0 ps | -9.1 ps routed before the ECO, three scan hops that the ECO repairs | r12 |
 | Idle power ratio | 5.3% | at most 15% | not measured | |
-| Routed utilization | 49.9% | 49 to 51% | not routed | |
-| Routed standard cells | 82,994 | given by class | not routed | |
+| Routed utilization | 49.9% | 49 to 51% | not measured | |
+| Routed standard cells | 82,994 | given by class | 79,285 before fill and the ECO | r12 |
 
 What is in: the causes record (r11); pins spread over their interface spans on two layers, held by
 the floorplan check and its new fault; a clock tree without trunk and row repeaters, with BUFx24
