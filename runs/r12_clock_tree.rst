@@ -207,7 +207,11 @@ then cur_tready's cur_tdata registers (+25.4 ps) and another p0_r product path (
 1.0's worst path (gain_high to gain_product_high) is not among them. At FF the hold misses are
 three scan hops into u_lane_p1_b (-9.1, -2.2 and -1.5 ps), which the ECO repairs. The setup target
 of +20 ps is not met before the ECO by 7.5 ps in one lane; the ECO repairs hold only where setup
-allows and does not repair setup, so this path needs its cause found before the release build.
+allows and does not repair setup. The path's cause is skew inside the lane: it is launched from a
+leaf behind a repeater (max_length2968) at 358.9 ps and captured at 272.4 ps at SS, 86.5 ps apart
+less 33.8 ps of common path, through NAND2x1 and OR2x2 cells at fanout 3 with slews up to 96 ps.
+Leaves were padded only where early, so a late leaf inside a lane stays late (up to 45.7 ps over
+its group's target at the tree).
 
 Found and left open
 ===================
