@@ -202,6 +202,36 @@ a session, in functional mode:
      - 48.7 after the ECO
      - 49.7
 
+scripts/power_groups.py on the same routed design (a netlist written from 6_fill.odb, with
+6_fill.spef), in the workload's active window at TT, the same script and window as release 1.0's
+figures in r11:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group at TT, active window
+     - Release 1.0 (r11, final)
+     - Trial 7 (routed, before the ECO)
+   * - Clock network (mW, cells)
+     - 7.412, 686
+     - 7.220, 597
+   * - Sequential (mW)
+     - 15.879
+     - 15.970
+   * - Combinational without hold buffers (mW)
+     - 7.954
+     - 8.018
+   * - Hold buffers (mW, cells)
+     - 0.456, 4,742
+     - 0.184, 1,306
+   * - Standard cells (mW)
+     - 31.701
+     - 31.391
+
+The tree and the hold buffers save 0.3 mW. The write-path flops that hold through active video
+still take 2.52 mW at their clock pins, since their clock gates are not in the RTL; the standard
+cell target of 29.0 mW and the clock network's 6.5 mW are not reached without them.
+
 The worst setup path at SS is inside lane p0_r (product_10_high to horizontal_0[20], +12.5 ps),
 then cur_tready's cur_tdata registers (+25.4 ps) and another p0_r product path (+25.8 ps). Release
 1.0's worst path (gain_high to gain_product_high) is not among them. At FF the hold misses are

@@ -279,8 +279,8 @@ not sign-off figures.
 | Mean register clock arrival at SS, clock-tree stage | 386.5 ps | at most 320 ps | 319.9 ps | r11, r12 (flow/cts.tcl report) |
 | Port-register skew | 31.2 ps after six SLVT swaps | within 46.3 ps from the tree | 33.6 ps at SS and 24.5 ps at FF at the clock-tree stage, reset synchronizer +20.2 and -17.3 ps, no swap | r12 (flow reports) |
 | Clock-pin slew | 48.7 ps at TT | at most 60 ps at TT | 49.6 ps at TT at the clock-tree stage | r12 |
-| Standard-cell power, active video at TT | 31.70 mW | at most 29.0 mW | not measured | r11 |
-| Clock network power, active video at TT | 7.41 mW | at most 6.5 mW | not measured | r11 |
+| Standard-cell power, active video at TT | 31.70 mW | at most 29.0 mW | 31.39 mW routed before the ECO, without the register gates | r11, r12 (scripts/power_groups.py) |
+| Clock network power, active video at TT | 7.41 mW | at most 6.5 mW | 7.22 mW routed before the ECO | r11, r12 |
 | Setup, func at SS | +20.9 ps | at least +20.0 ps | +12.5 ps routed before the ECO (release 1.0: +29.0 there), in lane p0_r | r12 |
 | Hold at FF, both modes | +3.3 ps | at least +3.0 ps | -9.1 ps routed before the ECO, three scan hops that the ECO repairs | r12 |
 | Idle power ratio | 5.3% | at most 15% | not measured | |
