@@ -305,7 +305,10 @@ What is open, each in signoff/pending:
   testbench is updated. The power targets count on these gates.
 - cur_tready stays second in the cur_ span, where the pin order puts it, rather than at the span's
   centre: +87.0 ps of setup at SS at placement, against +108.9 ps in release 1.0.
-- The routed layout, the sign-off run, the power figures and the hand-off views of release 1.1.
+- Setup at SS is +12.5 ps in the routed trial before the ECO, against the +20 ps target: a late
+  leaf inside lane p0_r launches the worst path (runs/r12_clock_tree.rst).
+- The ECO, the clock ECO, the sign-off run, the power figures after the ECO and the hand-off views
+  of release 1.1.
 
 ## RTL freeze
 
