@@ -169,7 +169,7 @@ Ports
 Budgets count from the mean clock arrival at the registers. In shift all ports have 20% of the
 5.0 ns period. Inputs are driven by BUFx4_ASAP7_75t_L, and outputs carry 10 fF on the north side and
 5 fF elsewhere. Each input except cur_tready goes straight into a register at its edge, and each
-output comes straight from a register. The parameter PREFETCH_BLOCKS (8 by default, 4 to 16) sets
+output comes straight from a register. The parameter PREFETCH_BLOCKS (4 by default, 4 to 16) sets
 the stall cover of both streams.
 
 Pixel input and output
@@ -259,7 +259,8 @@ argument in [47:0].
      - Beat 0 holds plane 0 in [15:0] and plane 1 in [31:16]. Beat 1 holds plane 2 in [15:0] and
        plane 3 in [31:16]
 
-Bits of a payload beat above [31:0], and bits above a register's width, are ignored. Node i runs
+Other bits of the argument are ignored. Bits of a payload beat above [31:0], and bits above a
+register's width, are ignored too. Node i runs
 along the previous level and node j along the current level, each from 0 to 16, and an entry is a
 signed 16-bit delta in units of 1/16 output level at unit gain. A table packet writes its node into
 both lanes of the channel (pixel 0 and pixel 1) when its second payload beat arrives. A register
@@ -355,8 +356,8 @@ and its beat until the beat is transferred.
 A stream frame carries the BTC blocks of one pixel frame in frame order, packed into 64-bit beats as
 the specification describes in sections BTC block and Stream packing. tuser is high on its first
 beat and tlast on its last, a one-beat frame has both, and the last beat is padded with zeros. A
-frame of B blocks has ceil(80 * B / 64) beats. Each stream averages 20 bits per cycle of active
-video.
+frame of B blocks has ceil(80 * B / 64) beats. A frame without blocks is sent as a one-beat frame
+with data zero. Each stream averages 20 bits per cycle of active video.
 
 Current frame (cur_*)
 ---------------------
@@ -366,18 +367,22 @@ cur_tlast and cur_tuser come from registers. cur_tready is not registered. It dr
 of those registers and the read of the output buffer directly. You can change it in any cycle within
 its 465 ps budget.
 
-A cur_tready stall of up to 4 * PREFETCH_BLOCKS cycles at any time causes no overflow. If a block
-completes when the output buffer is full, that block and the rest of the frame are dropped and the
-frame ends with tlast on the last block stored. A frame that lost all its blocks is sent later, in
-order, as a one-beat frame with data zero and tuser and tlast both high.
+A cur_tready stall of up to 4 * PREFETCH_BLOCKS cycles at any block or beat phase causes no
+overflow when cur_tready was high in the 4 * PREFETCH_BLOCKS cycles before it. If a block completes
+when the output buffer has no room, that block and the rest of the frame are dropped and the frame
+ends with tlast on the last block stored. A frame that lost all its blocks is sent later, in order,
+as a one-beat frame with data zero and tuser and tlast both high. A one-beat frame takes one beat
+of the output buffer, and a block that completes while a lost frame still waits for room is dropped
+as in an overflow.
 
 Previous frame (prev_*)
 -----------------------
 
 prev_tready comes from a register and is high when the prefetch buffer has room for all beats that
 may be in flight. A prev_tvalid stall of up to 4 * PREFETCH_BLOCKS cycles, starting at any block or
-gearbox phase with the prefetch buffer full, causes no underrun. The specification gives the pairing
-and error rules in section Streams, pairing and errors.
+gearbox phase in a cycle in which prev_tready is low (the prefetch buffer full), causes no
+underrun. The specification gives the pairing and error rules in section Streams, pairing and
+errors.
 
 The DMA's side
 --------------
@@ -391,6 +396,8 @@ The DMA channel that serves the two streams must do the following:
 - Transfer that frame's tuser beat no later than 2 cycles after the first cycle in which the
   pixel frame's pix_in_frame is high. A tuser transferred later is late. The DMA should keep a wide
   margin, since a tuser that arrives this close to the frame start leaves no time to prefetch.
+- Transfer the beat that completes each block no later than 8 cycles after the first pixel beat of
+  its position at pix_in. A later block underruns.
 - Reset together with the block. When rst_n falls it drops all stored frames and any partial cur_*
   frame and stops any replay, and a frame stored before the reset is not returned.
 
@@ -413,7 +420,8 @@ until three cycles after rst_n rises. Beats that are already in flight may still
 to 2, and beats that have not left by then do not leave. prev beats transferred in those cycles
 are discarded. From cycle 3 on, while the synchronized reset is high, pix_out_valid, cur_tvalid and
 prev_tready are low and neither stream transfers a beat. Their port registers are cleared one edge
-early for this, from the last synchronizer stage.
+early for this, from the last synchronizer stage. pix_out_frame and pix_out_line are low from
+cycle 3 until the first beat taken after the reset leaves.
 
 After a reset:
 
@@ -422,7 +430,9 @@ After a reset:
 - the tables keep their contents
 - the parser waits for a cycle without a configuration beat before it accepts a header
 - a frame start needs a low sample of pix_in_frame first
-- prev beats are accepted and discarded until the first frame start
+- prev beats transferred up to 2 cycles after the first cycle with pix_in_frame high of the first
+  frame start, where the decompressor sees that start, are accepted and discarded, and a stream
+  frame begun by then is discarded whole
 - the first started frame passes without overdrive, the second uses plane 0 and the active GAIN_BASE
   in all rows, and the third uses the first band table
 
@@ -461,9 +471,11 @@ that their order is free.
        register beats that arrived stay written.
    * - An unknown header, or a table packet with a bad length or field
      - Skipped whole by its length, even when a payload beat looks like a header.
-   * - The output buffer full when a block completes (overflow)
+   * - The output buffer without room when a block completes (overflow)
      - That block and the rest of the frame are dropped, and the frame ends with tlast on the last
-       stored block. A frame with no stored block is sent later as a one-beat frame.
+       stored block. A frame with no stored block is sent later as a one-beat frame, which takes
+       one beat of the output buffer. A block that completes while such a frame still waits for
+       room is dropped in the same way.
    * - The prefetch buffer empty when a block is due (underrun)
      - That block and the rest of the pixel frame pass without overdrive, and the stream frame is
        discarded up to its tlast. The next tuser pairs with the next pixel frame.
@@ -482,8 +494,9 @@ that their order is free.
        whole when it arrives.
    * - Reset in mid-transfer on prev_*
      - Beats in flight are discarded and prev_tready is low from cycle 3. The DMA, reset with the
-       block, does not return a frame stored before the reset. prev beats before the first frame
-       start after reset are discarded.
+       block, does not return a frame stored before the reset. prev beats up to 2 cycles after the
+       first cycle with pix_in_frame high of the first frame start after reset are discarded, with
+       any stream frame begun by then.
    * - Reset in mid-transfer on cur_*
      - The frame in progress ends without tlast, cur_tvalid is low from cycle 3, and the DMA drops
        the partial frame. The first cur_* beat after reset is the tuser beat of the first started
@@ -518,6 +531,6 @@ never reaches.
    * - Drops owed by unpaired pixel frames
      - 128
      - The count saturates
-   * - Lost current frames waiting to be sent as one-beat frames
+   * - Lost current frames not yet in the output buffer
      - 255
-     - The count saturates, so a stall of more than 255 frames breaks the pairing
+     - The count saturates, so a longer stall can break the pairing

@@ -200,8 +200,9 @@ Stream packing
 
 The blocks of a frame form one stream in frame order. Block n occupies stream bits [80n+79:80n], and
 beat m of the stream frame carries stream bits [64m+63:64m]. The last beat is padded with zeros. A
-frame of B blocks takes ceil(80 * B / 64) beats, and four blocks fill five beats. The first beat
-carries tuser and the last beat tlast, and a one-beat frame carries both.
+frame of B blocks takes ceil(80 * B / 64) beats, and four blocks fill five beats. A frame without
+blocks is sent as a one-beat frame with data zero. The first beat carries tuser and the last beat
+tlast, and a one-beat frame carries both.
 
 Because block offsets within a beat repeat as 0, 16, 32 and 48 bits, each block spans two beats
 (64 + 16, 48 + 32, 32 + 48 or 16 + 64 bits). The gearboxes use this.
@@ -394,8 +395,8 @@ Three counters run on the free clock from each frame start to the next.
      - 12 bits, saturating
 
 At a frame start the three values of the frame just ended are captured, but only when the frame
-start before it also followed reset. The first frame start after reset therefore captures nothing,
-and a partial interval or a line count of 0 is not used.
+start before it also followed reset. The first frame start after reset therefore captures nothing.
+A frame without lines gives N = 0, and the table computed from it puts every row in band 15.
 
 Computation
 -----------
@@ -417,9 +418,9 @@ signed. The largest S is 2\ :sup:`25` - 1, which equals the reset thresholds, an
 plane 0 until you lower them.
 
 One shift-add datapath is stepped band after band into a shadow table. The computation takes
-260 cycles and at most 512 (16 bands of at most 32 cycles). At the next frame start a
-finished shadow table becomes active. An unfinished one is abandoned, the active table stays, and
-the computation restarts from the new capture.
+260 cycles, so it is published at the next frame start when the frame interval is at least 260
+cycles. At the next frame start a finished shadow table becomes active. An unfinished one is
+abandoned, the active table stays, and the computation restarts from the new capture.
 
 A row uses band(r), the largest b with first[b] <= r, where r counts the lines of the frame from 0.
 Until the first table is published after reset, all rows use plane 0 and the active GAIN_BASE. The
@@ -439,7 +440,9 @@ Decompressor
 
 Stream frames on prev_* are paired with started pixel frames by count, in order.
 
-- Before the first frame start after reset, prev beats are accepted and discarded.
+- Until the decompressor sees the first frame start after reset, 2 cycles after the first cycle
+  with pix_in_frame high, prev beats are accepted and discarded, and a stream frame begun by then
+  is discarded whole.
 - A beat with tuser begins a new stream frame and ends any old one. A stream frame ends at its
   tlast. Beats outside a stream frame are discarded.
 - Each started pixel frame after the first since reset expects one stream frame. At its frame start
@@ -452,8 +455,9 @@ Stream frames on prev_* are paired with started pixel frames by count, in order.
 - The blocks of a paired stream frame are used in order, one per 4 pixel beats. If a block is not in
   the prefetch buffer when the first beat of its position needs it, that block and the rest of the
   frame pass without overdrive (underrun), and the rest of that stream frame up to its tlast is
-  discarded. An early tlast, one whose beat does not complete the last block of the frame, is
-  therefore an underrun.
+  discarded. A block whose completing prev beat is transferred no later than 8 cycles after the
+  first pixel beat of its position is at pix_in is in time, and a later one underruns. An early
+  tlast, one whose beat does not complete the last block of the frame, is therefore an underrun.
 - When a pixel frame ends, the blocks and beats of its stream frame that were not used are
   discarded.
 
@@ -464,13 +468,17 @@ Compressor
 ----------
 
 Only blocks of started frames are sent, with cur_tuser on the first beat of a frame and cur_tlast on
-its last. The output buffer holds PREFETCH_BLOCKS + 2 blocks (6), kept as 8 beats of 64 bits.
+its last. The output buffer holds ceil(80 * (PREFETCH_BLOCKS + 2) / 64) beats of 64 bits (8),
+which is PREFETCH_BLOCKS + 2 blocks of one frame. Each frame's last beat takes a whole beat, and the
+cur_* port registers hold one beat more.
 
 - If a block completes when the output buffer has no room, that block and the rest of the frame are
   dropped (overflow), and the frame ends with tlast on the last block that was stored.
 - A frame none of whose blocks was stored is sent later, in order, as a one-beat frame with data
   zero and tuser and tlast both high. The decompressor meets it as an early tlast, which is an
   underrun, so the pairing count stays aligned.
+- A one-beat frame takes one beat of the output buffer, and a block that completes while a lost
+  frame still waits for room is dropped as in an overflow.
 
 The pixel frame paired with an overflowed stream frame has overdrive up to the last stored block and
 underruns after it.
@@ -737,12 +745,13 @@ the branch points of the trunk, one per lane, and the gates of the compressor, d
 unit sit where the trunk reaches those units. Each lane gate drives the registers and the four banks
 of its lane.
 
-A BUFx24 root beside the clock pin drives three BUFx24 branch buffers on the trunk, at the two lane
-rows and between them, and each branch drives its gates and taps over an unbuffered wire. Repeaters
-on these nets added 79 ps to the mean arrival in release 1.0 for no gain in slew. Below each gate a
-BUFx12 drives a tree of up to 30 registers a leaf. The unit groups are balanced against the median
-group, and only a group or leaf that arrives early is padded. The planned mean register arrival at
-SS is at most 320 ps at the clock-tree stage.
+A BUFx24 root beside the clock pin drives five BUFx24 branch buffers on the trunk: a west and an
+east buffer side by side at each of the two lane rows, each driving the gates on its side of that
+row, and one between the rows, which drives the taps of the free registers. Each branch drives its
+gates and taps over an unbuffered wire. Repeaters on these nets added 79 ps to the mean arrival in
+release 1.0 for no gain in slew. Below each gate a BUFx12 drives a tree of up to 30 registers a
+leaf. The unit groups are balanced against the median group, and only a group or leaf that arrives
+early is padded. The planned mean register arrival at SS is at most 320 ps at the clock-tree stage.
 
 The reset synchronizer's three flops sit at the south edge beside rst_n and take their clock from a
 branch of their own that leaves the root. The branch starts with delay buffers, so that the flops
@@ -761,9 +770,10 @@ the macro to the plane register gains the lead.
 Power
 =====
 
-The grid has M1 and M2 rails, M5 and M6 straps over the standard cells, M5 straps over the macros to
-reach their M4 supply pins, and an M8 and M9 mesh with the VDD and VSS block pins on M9. Signals use
-M1 to M7.
+The grid has M1 and M2 rails, M5 and M6 straps over the standard cells, M7 straps (0.544 um wide,
+a VDD and a VSS strap every 10.8 um over the core) that connect M6 to M8, M5 straps over the macros
+to reach their M4 supply pins, and an M8 and M9 mesh with the VDD and VSS block pins on M9. Signals
+use M1 to M7, on M7 between its straps.
 
 Static IR drop stays within 3% per rail at TT, which is 21 mV of the 0.7 V supply on VDD and on VSS
 alike. The power analysis charges each bank its Liberty clock energy, 1.345 pJ per clock edge or
@@ -783,19 +793,22 @@ Stream rate
 Stall cover
    With one block used each 4 cycles, PREFETCH_BLOCKS blocks cover a stream stall of
    4 * PREFETCH_BLOCKS cycles, which is 16 at the chosen 4 and 16 to 64 over the accepted range. A
-   prev_tvalid stall of that length that starts at any block or gearbox phase with the prefetch
-   buffer full causes no underrun, and a cur_tready stall of that length at any phase causes no
-   overflow.
+   prev_tvalid stall of that length that starts at any block or gearbox phase in a cycle in which
+   prev_tready is low (the prefetch buffer full) causes no underrun. A cur_tready stall of that
+   length at any block or beat phase causes no overflow when cur_tready was high in the
+   4 * PREFETCH_BLOCKS cycles before it.
 
 Buffer capacities
    After a stall ends, the first new block still passes through the restart path (port register,
    gearbox and buffer write), and a block needs two beats at any phase. Blocks keep leaving the
    prefetch buffer while this happens, and keep arriving at the output buffer while its gearbox and
    port registers restart. Each buffer therefore holds, on top of PREFETCH_BLOCKS, the blocks that
-   its restart path keeps in flight. The prefetch buffer holds PREFETCH_BLOCKS + 1 (5) blocks and the
-   output buffer PREFETCH_BLOCKS + 2 blocks (6), kept as 8 beats of 64 bits. The
-   prefetch buffer refills one block late after a stall, and the output buffer also holds the
-   newest block back until the next one or the frame end shows whether it is the frame's last.
+   its restart path keeps in flight. The prefetch buffer holds PREFETCH_BLOCKS + 1 (5) blocks. The
+   output buffer holds ceil(80 * (PREFETCH_BLOCKS + 2) / 64) beats of 64 bits (8), which is
+   PREFETCH_BLOCKS + 2 blocks of one frame. Each frame's last beat takes a whole beat, and the
+   cur_* port registers hold one beat more. The prefetch buffer refills one block late after a
+   stall, and the output buffer also holds the newest block, and the beat that it shares with the
+   block before it, back until the next one or the frame end shows whether it is the frame's last.
 
 Lookup latency
    4 cycles from level registers to corner registers against the limit of 5, with one cycle for the
@@ -805,7 +818,7 @@ cur_tready path
    About 430 ps after its 465 ps budget and the 28 ps uncertainty.
 
 Band computation
-   At most 512 cycles, against at least 4,500,000 cycles between frame starts at 240 Hz. The 25 bits
+   260 cycles, against at least 4,500,000 cycles between frame starts at 240 Hz. The 25 bits
    of the interval counter hold 33,554,431 cycles (31.1 ms, a 32.2 Hz frame) and saturates only
    below the lowest panel rate of 48 Hz (22,500,000 cycles). The 12 bits of the line counter hold
    4,095 lines against 2,160. A frame interval shorter than 260 cycles, which only a
@@ -1006,12 +1019,11 @@ workload run at TT.
 RTL freeze
 ==========
 
-The RTL is frozen at commit 03cda05. The first full pass to GDS (runs r05 to r07) called for no
-change to it: what those runs found lay in the flow (net names after the clock tree, the scan_out
-ports of the stitched chains, hold and slew after extraction, register names after synthesis, the
-ECO's routing).
-From here an RTL change needs a reason from a report, a review or a failing test. Release 1.1 adds
-a reset of u_decomp.buffer_tag. The tags reset to 15, one behind the reset value of read_tag, so
-that no prefetch entry reads as live before its first write. Without that reset the head tag is
-unknown until the head entry is first written, and only the zero count keeps it from the head
-logic.
+The RTL of releases 1.0 and 1.0.1 is frozen at commit 03cda05. The first full pass to GDS (runs r05
+to r07) called for no change to it: what those runs found lay in the flow (net names after the clock
+tree, the scan_out ports of the stitched chains, hold and slew after extraction, register names
+after synthesis, the ECO's routing). From here an RTL change needs a reason from a report, a review
+or a failing test. Release 1.1 adds a reset of u_decomp.buffer_tag (commit a17d655). The tags reset
+to 15, one behind the reset value of read_tag, so that no prefetch entry reads as live before its
+first write. Without that reset the head tag is unknown until the head entry is first written, and
+only the zero count keeps it from the head logic.

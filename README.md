@@ -17,7 +17,8 @@ built and equal to the committed ones, and every own check passing and failing o
 fault; `signoff run signoff/mimas_odc.toml --release` on that build also gave SIGNOFF PASS
 (runs/r10_release.rst). Release 1.0's run, r09, built that layout from a clean checkout and an empty
 build folder and repeats run r08, the closure run, figure for figure (runs/r09_release.rst). The
-RTL is frozen at commit 03cda05.
+RTL of releases 1.0 and 1.0.1 is that of commit 03cda05; on the main branch, commit a17d655 adds a
+reset of u_decomp.buffer_tag for release 1.1.
 
 The main branch holds release 1.1 in progress (power and area recovery, section Release 1.1 below).
 It is **not signed off**: its flow places the pins and builds the clock tree differently from
@@ -206,8 +207,8 @@ $FLOW_HOME/platforms/asap7.
 ## Status
 
 Closed: the specification and interface documents, the plan review table, the integration notes,
-the reference model, the full-size RTL (frozen at 03cda05), the testbench (ten runs) and the clock
-gate testbench around it, the band unit bench past the interval counter's saturation, coverage
+the reference model, the full-size RTL (03cda05 for releases 1.0 and 1.0.1), the testbench (ten
+runs) and the clock gate testbench around it, the band unit bench past the interval counter's saturation, coverage
 in CI (100% of lines, 99.3% of branches) and mutants (two survivors in the sign-off draw, one of
 them shown equivalent and the other caught by the band unit bench, listed in
 doc/design_review.rst), the constraints of both
@@ -312,6 +313,8 @@ What is open, each in signoff/pending:
 
 ## RTL freeze
 
-The RTL is frozen at commit 03cda05 (the last change to rtl/). The first full pass (runs r05 to
-r07) called for no RTL change: what it found lay in the flow. From here an RTL change needs a reason
-from a report, a review or a failing test.
+Releases 1.0 and 1.0.1 have the RTL of commit 03cda05. The first full pass (runs r05 to r07)
+called for no RTL change: what it found lay in the flow. From there an RTL change needs a reason
+from a report, a review or a failing test. For release 1.1 the main branch has the RTL of commit
+a17d655, its one change to rtl/ since then: a reset of u_decomp.buffer_tag, so that no prefetch
+entry reads as live before its first write.
