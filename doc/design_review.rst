@@ -238,9 +238,9 @@ R16
    ports, 3 on the synchronizer) and 521 at global routing (run r12).
 
 R17
-   cur_tready is second in the committed pin order of the cur_ interface, so the pin order and the
+   cur_tready is second in the committed pin order of the cur_* interface, so the pin order and the
    span's centre cannot both hold. The pin keeps its place in the order. At placement its paths
-   have +87.0 ps of setup at SS with the cur_ span at 56 to 129 um (release 1.0: +108.9 ps; with the
+   have +87.0 ps of setup at SS with the cur_* span at 56 to 129 um (release 1.0: +108.9 ps; with the
    span at 32 to 105 um, +61.5 ps; with the pin moved to the centre, +130.6 ps). At global routing
    the cur_tdata registers are the worst endpoints, +1.3 ps before repair (run r12).
 

@@ -733,7 +733,7 @@ west and east edges and from the west end of the north and south edges.
      - 127.0 to 152.0
      - M5, M7
 
-cur_tready keeps its place in the pin order, second in the cur_ span. It drives the load enable of
+cur_tready keeps its place in the pin order, second in the span of cur_*. It drives the load enable of
 the cur_* output registers directly, so its net reaches along the span, and its setup slack is
 read at placement and at sign-off.
 
